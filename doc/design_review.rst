@@ -1,0 +1,41 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was worked through as a concrete case, the plan was fixed, and the last column names the testbench
+run (by its plusargs) or the layout run that covers it.
+
+==== ======== ============================================================ ============================================================ ==========================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ==========================
+DR1  serious  Back-to-back two-pass tiles of 128 rows: the next tile on    Each buffer has a tile copy and a drain copy of the          ``+test=config``,
+              buffer 0 opens while buffer 0 still drains its previous      configuration. The drain copy is loaded at drain start,      ``+test=workload``
+              tile. With one snapshot per buffer the last rows drain with  results carry their configuration through the lanes, and a
+              the new tile's scales, or the array stalls at every tile     TILE_OPEN may take a buffer whose drain has started.
+              boundary.
+DR2  serious  A configuration packet sent right after a waiting TILE_OPEN  One-packet skid register. Packets behind a waiting TILE_OPEN  ``+test=config``
+              writes the staging copy before the TILE_OPEN snapshots it.   stay undecoded until it is taken, and ``cmd_ready`` falls.
+DR3  serious  ``drain_ready`` registered at its pin sends each beat twice  ``drain_ready`` drives the output register load and the       ``+test=backpressure``
+              or halves the drain rate (511 cycles a buffer).              queue pop directly (671 ps).
+DR4  serious  Handshake registers released by the raw reset accept a       Handshake outputs stay idle while ``rst_n``, its pin         ``+test=reset``
+              packet two cycles before the control logic leaves reset; a   register or the second reset stage is low.
+              lost TILE_OPEN keeps ``arr_stall`` high for good.
+DR5  serious  An output queue only as deep as the lanes delivers four      Queue sized to the loop from read issue to credit return.    ``+test=workload``
+              beats every six cycles, so a buffer takes about 382 cycles                                                                (``drain_cycles``),
+              and the drain falls behind each tile.                                                                                     ``+test=backpressure``
+DR6  serious  A held row of address X leaves the queue late, and the       ``arr_stall`` stays high until the last held row is          ``+test=skid``
+              array's next X (legal spacing 3) reaches S1 two cycles       admitted, so any later row is admitted at least three
+              later; one add is lost.                                      cycles after every held row.
+DR7  minor    Two-pass tiles of three rows meet interlocks 2 and 3 at some The plan gives the exact stall figures for small tiles.      ``+test=small``
+              tile boundaries for a cycle.                                 The interlocks are left as specified.
+DR8  minor    An FP32 overwrite of -0.0 went through the adder and was     The delivered word travels beside the adder and is           ``+test=corners``
+              stored as +0.0, and a subnormal was flushed.                 selected at R's input for an overwrite.
+DR9  minor    3 mW per SRAM entered as extra macro power is added to the   No extra macro power is entered. The drop is judged at the   sign-off ``ir`` item
+              Liberty's own 4.7 mW, judging the drop at 7.7 mW a macro.    Liberty's 4.7 mW, and the straps are sized for it.           (first routed run)
+==== ======== ============================================================ ============================================================ ==========================
+
+Cases that held for the plan: forwarding at spacings 3, 4, 5 and 6, with the read and write of one address at spacing 5
+never selected; a tile switch with rows of both buffers in flight, kept apart by the buffer bit; the hold storage under
+the one-cycle stall latency; long drain back-pressure without deadlock; the outline (171 x 85.5 um core at 53%), pin
+counts on every edge, the command and drain port budgets, the SRAM read path, and the FP32 stage depth against the
+period.

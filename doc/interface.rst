@@ -1,0 +1,227 @@
+Accumulator memory slice: interface
+===================================
+
+The slice ``acc_slice`` has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
+Every port is sampled or driven on the rising edge of ``clk``.
+Cycle numbers below count rising edges, and "cycle t" is the clock period that ends with edge t.
+A value driven in cycle t is sampled by the other side at the end of cycle t.
+
+Ports
+-----
+
+======================  ====  =====  ======  ==========================================================
+Port                    Dir   Width  Edge    Meaning
+======================  ====  =====  ======  ==========================================================
+``clk``                 in    1      west    clock, 850 MHz in functional mode
+``rst_n``               in    1      west    synchronous reset, active low
+``scan_en``             in    1      west    scan shift enable, held low in functional mode
+``scan_in``             in    8      west    scan chain inputs, one per chain
+``scan_out``            out   8      west    scan chain outputs (constant 0 before stitching)
+``arr_valid``           in    1      north   a row of column sums is presented
+``arr_row``             in    7      north   row address
+``arr_overwrite``       in    1      north   store the row instead of adding it
+``arr_data``            in    256    north   column ``c`` in bits ``32c+31`` to ``32c``
+``arr_stall``           out   1      north   the array must present no row in the next cycle
+``cmd_valid``           in    1      south   command packet is valid
+``cmd_data``            in    64     south   command packet
+``cmd_ready``           out   1      south   the slice can take a packet in this cycle
+``drain_valid``         out   1      south   a result beat is valid
+``drain_data``          out   64     south   four 16-bit results, lane ``k`` in bits ``16k+15`` to ``16k``
+``drain_ready``         in    1      south   the sink takes the beat in this cycle
+======================  ====  =====  ======  ==========================================================
+
+Array port
+----------
+
+The array presents a row by driving ``arr_valid`` high with ``arr_row``, ``arr_overwrite`` and ``arr_data`` in the same cycle.
+There is no handshake in the other direction. The stall has one cycle of latency:
+
+* A row presented in a cycle in which ``arr_stall`` is high is still accepted.
+* The array presents no row in the cycle after a cycle in which ``arr_stall`` was high.
+* A row must not return to the same row address of the same tile within two cycles of its previous presentation
+  (so the shortest legal spacing is three cycles, for example rows at cycles 10 and 13).
+
+``arr_stall`` is registered. It is high in cycle t+1 exactly when, at the end of cycle t, a row is held in the slice
+waiting for admission (see Admission). Held rows are admitted in the order in which they arrived,
+one per cycle at most, so ``arr_stall`` stays high until the last held row has been admitted.
+When the array keeps the rules above, no row is lost and at most three rows are held.
+
+A row presented in the cycle after a cycle with ``arr_stall`` high is outside the protocol.
+The slice does not detect it, and that row or a row still held in the port register can be lost.
+
+Command port
+------------
+
+``cmd_valid`` and ``cmd_ready`` form a valid/ready handshake. A packet transfers in a cycle exactly when
+``cmd_valid`` and ``cmd_ready`` are both high in that cycle. The sequencer must hold the packet until it transfers.
+``cmd_ready`` is registered, and the slice keeps a one-packet skid register, so a packet that transfers in the
+last cycle before ``cmd_ready`` falls is never lost.
+``cmd_ready`` is high in cycle t+1 exactly when, at the end of cycle t, the skid register is empty and the
+command register does not hold a tile-open that waits.
+
+Packets are decoded strictly in the order in which they transfer, at most one per cycle.
+A tile-open that waits blocks the packets behind it, which stay undecoded in the skid register.
+Every tile therefore uses the configuration written by the packets that transferred before its tile-open,
+and never a packet that transferred after it.
+
+Packet formats
+~~~~~~~~~~~~~~
+
+The opcode is in bits 63 to 60. Bits not listed are ignored.
+
+==========  =============  =======================================================================================
+Opcode      Name           Fields
+==========  =============  =======================================================================================
+``0x0``     NOP            none
+``0x1``     SET_INT        ``[58:56]`` column, ``[15:0]`` multiplier (unsigned), ``[21:16]`` shift (0 to 63)
+``0x2``     SET_FP         ``[58:56]`` column, ``[15:0]`` BF16 scale
+``0x3``     SET_MODE       ``[0]`` format (0 INT32, 1 FP32), ``[1]`` activation (0 pass-through, 1 ReLU)
+``0x4``     TILE_OPEN      ``[6:0]`` rows per pass (0 means 128), ``[15:8]`` passes (0 means 256)
+other       reserved       decoded like NOP
+==========  =============  =======================================================================================
+
+SET_INT, SET_FP and SET_MODE write the staging copy of the configuration.
+Reset values of the staging copy: multiplier 1, shift 0, scale ``0x3F80`` (1.0) for every column, format INT32, pass-through.
+The output type follows the format: INT32 tiles drain as INT8 and FP32 tiles drain as BF16.
+
+Legal tiles have 3 to 128 rows per pass. Rows per pass of 1 or 2 make rows return within two cycles,
+whose outcome is given under Hazards.
+
+Drain port
+----------
+
+``drain_valid`` and ``drain_ready`` form a valid/ready handshake. A beat transfers in a cycle exactly when both are high.
+``drain_valid`` and ``drain_data`` are registered. ``drain_ready`` is not registered in the slice: it loads the output
+registers and pops the output queue in the same cycle. Once ``drain_valid`` is high it stays high, with ``drain_data``
+unchanged, until the beat transfers. Every beat transfers exactly once, in order. The sink may hold ``drain_ready`` low for
+any number of cycles without loss.
+
+Tiles and buffers
+-----------------
+
+The slice has two buffers, 0 and 1, of 128 rows of eight 32-bit words. Tiles use the buffers in turn, starting with buffer 0
+after reset, so tile ``i`` (counting from 0 after reset) uses buffer ``i mod 2``.
+
+A tile of ``N`` rows per pass and ``P`` passes takes the next ``N * P`` rows that are admitted, whatever their row addresses.
+The array is expected to send rows 0 to ``N-1`` in each pass, with ``arr_overwrite`` high in the first pass.
+The slice does not check the addresses or the overwrite flag. The tile closes when its last row is admitted.
+
+Each buffer has a tile copy and a drain copy of the configuration.
+A TILE_OPEN is taken when no other tile is waiting to open and its buffer is either free or already draining.
+Taking it copies the staging configuration into the tile copy of its buffer. The tile becomes the open tile
+when it is taken if no tile is open, else in the cycle after the open tile closes.
+While a TILE_OPEN cannot be taken it waits in the command register and ``cmd_ready`` is low.
+
+A closed tile's buffer starts to drain when the last row of the tile has been written into the buffer and the other
+buffer has no drain reads left to issue. The start copies the tile copy into the drain copy of that buffer.
+The drain reads rows 0 to ``N-1`` in order, one row of all four macros every two cycles, and only while the output queue
+has room for the row's two beats. Each result takes its configuration from the drain copy when it enters its lane,
+and carries it through the lane, so a later drain start never changes a result already in a lane.
+The buffer is free once its drain has issued its last read.
+
+Drain beats
+~~~~~~~~~~~
+
+A row gives two beats. The first holds columns 0, 2, 4 and 6 and the second columns 1, 3, 5 and 7,
+with column ``2k`` or ``2k+1`` in lane ``k`` (bits ``16k+15`` to ``16k``).
+Rows leave in order 0 to ``N-1``, and buffers in the order of their tiles.
+A full tile of 128 rows drains in 256 beats. With ``drain_ready`` high the beats of one buffer leave in 256 consecutive cycles.
+
+Admission
+---------
+
+A row is admitted (enters stage S1) when none of these interlocks holds in that cycle:
+
+1. No tile is open.
+2. The open tile's buffer is draining and the row address ``r`` lies in ``[p, N)``, where ``p`` is the next row that the
+   drain will read and ``N`` the drained tile's rows per pass, so the row would overwrite a word the drain has not read.
+3. The row is not an overwrite and the open tile's buffer still has drain reads to issue, because both need the buffer's
+   single read port.
+
+An overwrite row needs no read of the buffer, so interlock 3 does not apply to it.
+A row that cannot be admitted is held, and the rows behind it are held too, so rows are admitted in arrival order.
+
+Arithmetic
+----------
+
+FP32 accumulate
+~~~~~~~~~~~~~~~
+
+The stored word ``a`` and the delivered word ``b`` are added as binary32 with round to nearest, ties to even.
+A subnormal input is first replaced by a zero of the same sign. The sum is rounded to 24 significant bits with an
+unbounded exponent; a rounded result whose magnitude is at least ``2^128`` becomes an infinity of its sign, and one
+below ``2^-126`` becomes a zero of its sign (flush to zero). An exact zero sum is ``+0`` unless both inputs are ``-0``.
+If either input is a NaN, or the inputs are infinities of opposite signs, the result is the NaN ``0x7FC00000``.
+Otherwise an infinite input gives that infinity.
+
+INT32 accumulate
+~~~~~~~~~~~~~~~~
+
+Two's complement addition modulo ``2^32``.
+
+Overwrite
+~~~~~~~~~
+
+An overwrite row stores the delivered word bit for bit in either format, signed zeros, subnormals and NaN payloads included.
+
+Drain: INT32 to INT8
+~~~~~~~~~~~~~~~~~~~~
+
+For the signed word ``x``: with ReLU, a negative ``x`` becomes 0. Then ``p = x * m`` (``m`` the column's unsigned 16-bit
+multiplier, ``p`` exact), ``q = p / 2^s`` rounded to the nearest integer with ties to even (``s`` the column's shift),
+and ``q`` is saturated to ``[-128, 127]``. The 16-bit field holds ``q`` sign-extended.
+Example: ``x = 1000``, ``m = 0x4000``, ``s = 16`` gives ``250``.
+
+Drain: FP32 to BF16
+~~~~~~~~~~~~~~~~~~~
+
+With ReLU, a word with its sign bit set that is not a NaN becomes ``+0``. A subnormal word or scale is replaced by a zero
+of the same sign. The exact product of the word and the column's BF16 scale is rounded to 8 significant bits with ties to
+even and an unbounded exponent. A NaN word or scale, or a zero times an infinity, gives ``0x7FC0``. A rounded result whose
+magnitude is at least ``2^128``, infinities included, becomes the largest finite BF16 of its sign (``0x7F7F`` or ``0xFF7F``).
+One below ``2^-126`` becomes a zero of its sign. Zeros keep the sign of the product.
+
+Hazards and ordering
+--------------------
+
+These are the cases in which two requests meet on one address or resource.
+
+=====================================================  ==============================================================
+Case                                                   Outcome
+=====================================================  ==============================================================
+Row returns 3, 4 or 5 cycles after the previous row    Forwarded. The result is as if the rows had been added one after
+of the same buffer and address (after admission)       the other. No stall.
+Row returns 6 or more cycles after                     Read from the buffer after the earlier write has landed. No stall.
+Row returns within two cycles (outside the protocol)   The later row's operand is the result of the latest earlier row
+                                                       of that buffer and address admitted at least three cycles before
+                                                       it, or the stored word if there is none. The row in between is
+                                                       lost from the sum. The stored word ends as the last row's result.
+Read and write of one macro address in one cycle       Only at spacing 5, and the read data is then never used
+                                                       (the model returns X for it).
+Drain and accumulate on one buffer                     Kept apart by interlocks 2 and 3. A write never lands on a row
+                                                       before the drain has read it.
+Configuration packet after a waiting TILE_OPEN         Not decoded until the TILE_OPEN is taken, so it never changes
+                                                       the waiting tile's snapshot.
+Two drains of one buffer, beats of the first in lanes  Each beat keeps the configuration it took at lane entry.
+Rows of both buffers in flight                         Each row carries its buffer bit, so forwarding never crosses
+                                                       buffers.
+=====================================================  ==============================================================
+
+Spacing counts the cycles between the two rows' admissions. When no row is held, admission follows arrival by one cycle,
+so it equals the spacing at the port. Held rows are never brought closer together than they arrived.
+
+Reset
+-----
+
+``rst_n`` is registered at its pin and copied to the control registers through a second register stage.
+If ``rst_n`` is sampled low at the ends of cycles ``a`` to ``b``, then:
+
+* ``arr_stall`` is high, ``cmd_ready`` low and ``drain_valid`` low in cycles ``a+1`` to ``b+3``.
+* The control registers are cleared at the end of cycle ``b+2``, and the slice works normally from cycle ``b+4``.
+* Rows presented in cycles ``a`` to ``b+3``, rows and beats in flight, held rows and undecoded packets are dropped.
+  A beat or packet that transfers in cycle ``a`` itself has transferred, and its effects inside the slice are dropped.
+* The staging, tile and drain copies return to their reset values, both buffers become free and no tile is open.
+  The buffers' contents are undefined.
+
+The minimum reset is one cycle with ``rst_n`` low, because one low sample passes through both register stages.
+A longer reset behaves the same way with ``b`` later. Datapath registers have no reset.

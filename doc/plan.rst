@@ -1,0 +1,197 @@
+Accumulator memory slice: plan
+==============================
+
+The accumulator memory slice (``acc_slice``) takes the column sums of eight columns of a weight-stationary systolic
+array, adds each row into one of two SRAM buffers, and drains the other buffer through requantization lanes.
+A matrix core has 16 slices and the chip has four cores, so the macro is placed 64 times.
+It is one ASAP7 hard macro in a single clock domain at 850 MHz (1.176 ns), with about 50,000 placed instances and
+eight ``fakeregfile_128x64`` SRAMs. The ports, packets, arithmetic and ordering rules are given in the interface
+specification (Accumulator memory slice: interface), and this plan does not repeat them.
+
+Targets
+-------
+
+=============================  =====================================================================
+Item                           Target
+=============================  =====================================================================
+Clock                          850 MHz at SS, 0.63 V, 100 C, 5% OCV; hold also at FF; one domain
+Uncertainty                    setup 35 ps, hold 8 ps
+Modes                          ``func`` (1.176 ns) and ``shift`` (scan shift, 10 ns)
+Array interface, north         765 ps input and output delay, referenced to the clock pin
+Command stream, south          530 ps input and output delay
+Drain port, south              470 ps input and output delay
+Clock and scan                 west edge
+Outline                        rectangle twice as wide as tall, 53% starting utilization
+Layers                         signals M1 to M7, M8 and M9 power only
+Static IR drop                 3% per rail at 3 mW per SRAM (estimate)
+Vt mix                         SLVT at most 28% of cells, LVT unrestricted
+After the Vt recovery ECO      RVT at least 35% of cells, timing met in every mode and corner
+Throughput                     no stall with back-to-back two-pass tiles of 128 rows, a full buffer drained in 256 cycles
+=============================  =====================================================================
+
+Buffers and memories
+--------------------
+
+Each buffer holds 128 rows of eight 32-bit words in four ``fakeregfile_128x64`` macros (8.36 x 33.6 um, 1R1W,
+all pins on the west edge in M4). Macro ``k`` of buffer ``b`` holds columns ``2k`` (bits 31:0) and ``2k+1``
+(bits 63:32) of every row, so one access of the four macros of a buffer reads or writes a whole row.
+The macros sit behind the wrapper ``acc_sram``, which ties both macro clocks to ``clk`` and the write mask high,
+because we always write whole words. The kit's behavioural model has the wrong ports, so we keep our own model of
+the macro (``rtl/macros``), in which a read and a write of one address in one cycle return X.
+SRAM timing rests on the kit's typical-only abstract (218 ps clock to output, 50 ps setup and hold) with a 10% derate,
+so every SRAM figure in this plan is an estimate.
+
+A buffer has one read port, which is shared by the accumulate reads and the drain reads, and one write port, which only
+the accumulate write-back uses. The admission interlocks keep the two readers apart (interface specification, Admission).
+
+Accumulate pipeline
+-------------------
+
+A row presented in cycle 0 is written back at the end of cycle 6, seven cycles from port to write-back.
+
+=====  =====  ==========================================================================================
+Cycle  Stage  Work
+=====  =====  ==========================================================================================
+0      pins   row captured into the port registers
+1      S1     admission, read address to the four macros of the row's buffer, tag compare
+2      S2     read data registered, one-hot forward select registered and copied once per column
+3      X1     operand mux (read data, R, W1 or W2), FP32 add step 1, INT32 add
+4      X2     FP32 add step 2
+5      X3     FP32 add step 3, result into R
+6      W      R drives the write port, the macros write at the end of the cycle
+=====  =====  ==========================================================================================
+
+A row is tagged with its buffer and row address. The earlier row's write lands at the end of its cycle 6, and a
+later row's read is taken at the end of its cycle 1, so a later row admitted 3, 4 or 5 cycles after an earlier row of
+the same tag must be forwarded. R holds the earlier result for a spacing of 3, W1 (R delayed one cycle) for 4 and W2
+for 5, and the nearest match wins. At a spacing of 5 the read and the write of one address meet in one cycle, and
+the read data is never selected. The compare and priority run in S1 and S2, so only the 4:1 operand mux sits in the
+three-cycle loop R, X1, X2, X3, R, which fixes the FP32 adder at three stages of about 390 ps each.
+
+An overwrite row skips the add. Its word travels beside the adder from X1 to X3 and is selected at R's input in place
+of the sum, so signed zeros, subnormals and NaN payloads are stored exactly as delivered, and it still feeds the
+forwarding registers. Each row carries its format bit through X1 to X3, so tiles of both formats can be in flight.
+
+Stall and hold storage
+~~~~~~~~~~~~~~~~~~~~~~
+
+``arr_stall`` is registered, so the array reacts one cycle late. If the row in the port register is blocked in cycle
+1, the rows presented in cycles 1 and 2 still arrive before the array sees the stall. The hold storage is therefore
+the port register plus a two-row queue. ``arr_stall`` stays high until the last held row has been admitted, and the
+array presents no row in the cycle after a stall, so a row presented later is admitted at least three cycles after
+every held row. This keeps the spacing of two rows of one address at least as wide as the array sent them.
+
+Tiles, commands and the drain
+-----------------------------
+
+The command stream configures a staging copy and opens tiles. Each buffer has a tile copy, written when a TILE_OPEN
+is taken, and a drain copy, written when the buffer's drain starts. The next tile on a buffer can therefore open as
+soon as the previous drain of that buffer has started. Each drain lane takes its configuration from the drain copy when
+a word enters the lane and carries it to the end, so a drain that starts later never changes a result already in a lane.
+Tiles alternate between the buffers, so between two drains of one buffer there is always a drain of the other buffer
+of at least six cycles, while a word enters its lane within three cycles of its read.
+
+The drain reads one row of all four macros of a buffer every two cycles. Lane ``k`` serves macro ``k``: it takes
+column ``2k`` in the first cycle after the read data is registered and column ``2k+1`` in the second, so a beat holds
+columns 0, 2, 4 and 6 and the next holds 1, 3, 5 and 7. A row read is issued only when the output queue has room for
+its two beats, counting the beats still in the lanes, so ``drain_ready`` never has to stop a lane. The queue is sized to
+the loop from read issue to credit return. A queue only as deep as the lanes would deliver fewer than one beat a cycle.
+
+``DRAIN_LANES`` is 4. The specification accepts 2 to 4 lanes, but with fewer than four lanes a beat of four results
+cannot leave every cycle, and a full buffer would take 512 cycles against the 256 required, so 4 is the only value
+that meets the throughput target. The instance count at the first synthesis is recorded under Size.
+
+Throughput
+~~~~~~~~~~
+
+With back-to-back two-pass tiles of 128 rows, a tile takes 256 cycles at the port and its drain takes 256 cycles.
+Tile A (buffer 0) has its last row at cycle 255, written at 262, and its drain reads rows 0 to 127 at cycles 262 to 516.
+Tile C, the next tile on buffer 0, starts at cycle 512. Its first pass is overwrites, which need no read, and its row
+``r`` arrives at ``512 + r``, long after the drain read row ``r`` at ``262 + 2r``. Its second pass starts at cycle 640,
+after the drain's last read. Tile B's drain starts at 518, when B's last row is written and A's drain has issued its
+last read, so the drains keep pace with the tiles and the array never stalls.
+
+Small tiles
+~~~~~~~~~~~
+
+With very small two-pass tiles the drain of a buffer can still be reading when the next tile on that buffer arrives.
+The exact stall figures for back-to-back two-pass tiles are measured by the testbench and given here once the
+RTL is complete.
+
+Reset
+-----
+
+``rst_n`` is registered at its pin and copied to the control registers through a second register stage.
+The handshake output registers (``arr_stall``, ``cmd_ready``, ``drain_valid``) are held idle while ``rst_n``, the pin
+register or the second stage is low, so they never offer a transfer to logic that is still being cleared.
+One cycle of ``rst_n`` low is the minimum reset: the low sample passes through the pin register and the second
+stage, clears every control register at the end of the third cycle, and every pipeline valid bit, queue pointer and
+credit counter is a control register, so nothing survives it. The exact cycle numbers are in the interface
+specification (Reset). Datapath registers have no reset.
+
+Timing budgets
+--------------
+
+=================================  ==========================================================================
+Path                               Budget
+=================================  ==========================================================================
+Array inputs to port registers     1176 - 765 - 35 = 376 ps, plus the insertion delay to the port register
+Port register to ``arr_stall``     1176 - 765 - 35 = 376 ps for insertion delay, clock to output and buffer
+Command and drain ports            1176 - 530 - 35 = 611 ps and 1176 - 470 - 35 = 671 ps from the mean arrival
+``drain_ready`` to queue and       671 ps, because ``drain_ready`` is not registered (a registered ready would
+output registers                   send each beat twice or halve the rate)
+=================================  ==========================================================================
+
+The array budget is referenced to the block's clock pin, so our insertion delay adds to the input paths and subtracts
+from the ``arr_stall`` path. With about 90 ps of clock to output and 50 ps of output buffer at SS, the insertion delay to
+the ``arr_stall`` register must stay under about 215 ps, and the mean insertion under about 270 ps. Minimum delays are
+zero everywhere, so at the fast corner every array input needs about 145 ps of hold delay.
+
+Clock
+-----
+
+``clk`` enters at the middle of the west edge. The tree is a trunk along the macro band on M6 and M7 with branches
+north and south and the clock gates at the leaves. The macros' clock pins hang on the register tree, tapped about
+50 ps early, which covers most of their 50 ps input hold. Port registers stay within sign-off's window around the
+mean arrival (5% of the period or 30 ps on ASAP7).
+
+Floorplan
+---------
+
+The synthesized standard cells (about 5,500 um2 expected) and the macros (8 x 280.9 = 2,247 um2) over a core at 53%
+give 14,600 um2, which with a 2:1 outline is a core of about 171 x 85.5 um. The outline is fixed at RTL freeze from
+the first synthesis.
+
+The macros sit in a band across the middle of the core, in four pairs from west to east. Pair ``k`` serves columns
+``2k`` and ``2k+1`` and sits under those columns' pins. Its buffer 0 macro is mirrored (MY) so its pins face east,
+and its buffer 1 macro is unmirrored (R0) with its pins facing west, across a channel of about 26 um that holds the
+pair's accumulate datapath. A pair is 8.36 + 26 + 8.36 = 42.7 um wide, and four pairs fill the 171 um core.
+Neighbouring pairs stand back to back with a hard blockage between them, so no short row is left without taps.
+The north band holds the port registers, the hold queue, S1, S2 and the forward compare, with the control pins at the
+middle of the north edge. The south band holds drain lane ``k`` under pair ``k``, its 16 bits of ``drain_data`` on the
+south edge below it, and the command decoder and tile control in the middle, next to the ``cmd_`` pins.
+Signals route on M2 to M7. North and south pins are on M5 or M7, west pins on M4 or M6. Routing over the macros is free
+from M5 up.
+
+Power grid
+----------
+
+The grid has followpins on the cell rails, M5 and M6 straps, and M8 and M9 straps for power only, with the block's
+supply pins on M9. Each macro gets dense M5 straps down to its M4 supply stripes. The static drop must stay within
+3% per rail at 3 mW per SRAM. Sign-off takes each macro's power from its Liberty, which gives about 4.7 mW with both
+macro clocks at 850 MHz, so the drop is judged at more than the specified current, and the strap pitches are derived
+from 4.7 mW. No extra macro power is entered, since sign-off would add it to the Liberty figure.
+
+Test and Vt
+-----------
+
+Eight mux-D scan chains of balanced length are stitched by location after global placement. ASAP7 scan flops have only
+QN, so the chains invert, and none has an asynchronous reset, which is why the design uses synchronous reset only.
+Clock gates take ``scan_en`` on their test enable. The closed design uses LVT as its base, with SLVT on at most 28% of
+cells. The Vt recovery ECO then swaps cells to RVT by slack until RVT is at least 35% of cells.
+
+Size
+----
+
+The planned size is about 36,000 synthesized cells and 50,000 placed instances, including about 2,500 hold buffers on
+the array inputs. The first synthesis count is recorded here when it is made.
