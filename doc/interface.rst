@@ -151,6 +151,8 @@ The stored word ``a`` and the delivered word ``b`` are added as binary32 with ro
 A subnormal input is first replaced by a zero of the same sign. The sum is rounded to 24 significant bits with an
 unbounded exponent; a rounded result whose magnitude is at least ``2^128`` becomes an infinity of its sign, and one
 below ``2^-126`` becomes a zero of its sign (flush to zero). An exact zero sum is ``+0`` unless both inputs are ``-0``.
+The zero rule applies after the inputs are flushed, so ``-0`` plus a negative subnormal is ``-0``, while a non-zero sum
+that is flushed keeps its own sign.
 If either input is a NaN, or the inputs are infinities of opposite signs, the result is the NaN ``0x7FC00000``.
 Otherwise an infinite input gives that infinity.
 
@@ -170,7 +172,7 @@ Drain: INT32 to INT8
 For the signed word ``x``: with ReLU, a negative ``x`` becomes 0. Then ``p = x * m`` (``m`` the column's unsigned 16-bit
 multiplier, ``p`` exact), ``q = p / 2^s`` rounded to the nearest integer with ties to even (``s`` the column's shift),
 and ``q`` is saturated to ``[-128, 127]``. The 16-bit field holds ``q`` sign-extended.
-Example: ``x = 1000``, ``m = 0x4000``, ``s = 16`` gives ``250``.
+Example: ``x = 1000``, ``m = 0x4000``, ``s = 17`` gives ``125``, and with ``s = 16`` the 250 saturates to ``127``.
 
 Drain: FP32 to BF16
 ~~~~~~~~~~~~~~~~~~~
@@ -180,6 +182,9 @@ of the same sign. The exact product of the word and the column's BF16 scale is r
 even and an unbounded exponent. A NaN word or scale, or a zero times an infinity, gives ``0x7FC0``. A rounded result whose
 magnitude is at least ``2^128``, infinities included, becomes the largest finite BF16 of its sign (``0x7F7F`` or ``0xFF7F``).
 One below ``2^-126`` becomes a zero of its sign. Zeros keep the sign of the product.
+ReLU acts on the word only, so a word that ReLU made ``+0`` times a negative scale gives ``-0`` (``0x8000``).
+A zero word (after ReLU or flushing) times an infinite scale gives ``0x7FC0``, as does an infinite word times a
+subnormal scale. A NaN word gives ``0x7FC0`` whatever its sign, with ReLU on or off.
 
 Hazards and ordering
 --------------------
