@@ -1,0 +1,97 @@
+# Tool commands for synthesis, layout, simulation and equivalence
+
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+OPENROAD := openroad
+
+# Synthesis
+$(SYNTH_DIR)/acc_slice.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=acc_slice SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
+
+# Layout through OpenROAD-flow-scripts, with the synthesized netlist in place of its own synthesis
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
+
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/acc_slice.v $(SDC_FUNC)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/acc_slice.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+
+# Placed database as DEF, timing at placement, flow checks
+$(FLOW_OUT)/placed.def: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_OUT)
+	ODB=$(RESULTS)/3_place.odb DEF=$@ $(LAYOUT) -exit -no_init flow/write_def.tcl > $(FLOW_OUT)/write_def.log 2>&1 || (tail $(FLOW_OUT)/write_def.log; exit 1)
+
+$(FLOW_OUT)/place_timing.rpt: $(RESULTS)/3_place.odb $(SDC_FUNC) flow/report_timing.tcl
+	ODB=$(RESULTS)/3_place.odb SDC=$(SDC_FUNC) LIBS="$(SLOW_LIBS)" REPORT=$@ \
+	$(LAYOUT) -threads $(THREADS) -exit -no_init flow/report_timing.tcl > $(FLOW_OUT)/place_timing.log 2>&1 || (tail $(FLOW_OUT)/place_timing.log; exit 1)
+
+# Flow checks: constraints in each mode, where a warning while the SDC is read fails too, then placement and supplies
+$(FLOW_OUT)/checks/%.constraints: $(RESULTS)/3_place.odb flow/check_constraints.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(FLOW_OUT)/checks
+	ODB=$(RESULTS)/3_place.odb SDC=$(SDC_$*) LIBS="$(SLOW_LIBS)" REPORT=$(FLOW_OUT)/checks/$*.check_setup $(MODE_ENV_$*) \
+	$(LAYOUT) -threads $(THREADS) -exit -no_init flow/check_constraints.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+	@if sed -n '/^SDC read begin/,/^SDC read end/p' $@.log | grep -E "WARNING|ERROR"; then \
+	  echo "$*: the SDC warns while it is read"; exit 1; fi
+	mv $@.log $@
+
+$(FLOW_OUT)/checks/layout: $(RESULTS)/3_place.odb flow/check_layout.tcl
+	@mkdir -p $(FLOW_OUT)/checks
+	ODB=$(RESULTS)/3_place.odb $(LAYOUT) -threads $(THREADS) -exit -no_init flow/check_layout.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+	mv $@.log $@
+
+# Layout picture, drawn by OpenROAD from the DEF
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/placed.def flow/picture.tcl
+	DEF=$< LEFS="$(LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || (tail $(FLOW_OUT)/picture.log; exit 1)
+
+# Equivalence of the placed netlist with the RTL. eqcheck refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with its inputs one level down. Where the reference holds x, the netlist may take
+# any value there (golden_x: dont_care), and the findings that caused it are printed. Only exit 0 passes.
+EQUIVALENCE_DIR := $(FLOW_OUT)/eqcheck
+$(EQUIVALENCE_DIR)/passed: $(RESULTS)/3_place.odb $(RTL_FILES) tools/eqcheck_job.yaml tools/eqcheck_netlist.tcl
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTHESIS) ref --top acc_slice $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.found -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+	  || (tail $(EQUIVALENCE_DIR)/ref.log; exit 1)
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIVALENCE_DIR)/in/net.v \
+	  $(LAYOUT) -exit -no_init tools/eqcheck_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail $(EQUIVALENCE_DIR)/netlist.log; exit 1)
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	if grep -E "^(x|undriven|full_case|parallel_case) " $(EQUIVALENCE_DIR)/in/ref.found; then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	tail -3 $(EQUIVALENCE_DIR)/run.log
+	touch $@
+
+# Outline for the current netlist, to be copied into the layout settings when the outline is frozen
+outline: $(SYNTH_DIR)/acc_slice.v
+	TECH_LEF=$(firstword $(LEFS)) LEFS="$(wordlist 2,$(words $(LEFS)),$(LEFS))" NETLIST=$< \
+	$(LAYOUT) -exit -no_init flow/outline.tcl 2>&1 | grep -E "^(Cells|Core|export)"
+
+# Static IR drop estimate at the typical supply
+$(FLOW_OUT)/place_ir.rpt: $(RESULTS)/3_place.odb flow/report_ir.tcl flow/pdn.tcl
+	ODB=$(RESULTS)/3_place.odb SDC=$(SDC_FUNC) LIBS="$(SLOW_LIBS)" SUPPLY_VOLTAGE=0.7 \
+	$(LAYOUT) -threads $(THREADS) -exit -no_init flow/report_ir.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $@.log > $@
+
+# Every tool named above must be installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "required tool $$tool is not installed"; exit 1; }; done
