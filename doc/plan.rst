@@ -97,6 +97,14 @@ columns 0, 2, 4 and 6 and the next holds 1, 3, 5 and 7. A row read is issued onl
 its two beats, counting the beats still in the lanes, so ``drain_ready`` never has to stop a lane. The queue is sized to
 the loop from read issue to credit return. A queue only as deep as the lanes would deliver fewer than one beat a cycle.
 
+The lanes have four stages (entry with ReLU and operand select, a shared 32 x 16 product in two halves, a 48-bit sum,
+then rounding and saturation). A read issued in cycle ``d`` has its data registered at the end of ``d+1`` (read latency
+``R = 2``), so its first beat leaves the lanes in ``d+R+4 = d+6``. With an empty queue that beat enters the output
+registers and transfers in ``d+7``, and because the credit is registered, the freed entry can serve a read in ``d+8``.
+With one read every two cycles, a read due in cycle ``t`` finds seven entries held: six by the reads of ``t-2``, ``t-4``
+and ``t-6``, and one by the second beat of the read of ``t-8``. It needs two more, so the queue needs ``R+4+3 = 9``
+entries, rounded up to 10 (nine slots and the output registers). With 8 entries a full buffer took 287 cycles.
+
 ``DRAIN_LANES`` is 4. The specification accepts 2 to 4 lanes, but with fewer than four lanes a beat of four results
 cannot leave every cycle, and a full buffer would take 512 cycles against the 256 required, so 4 is the only value
 that meets the throughput target. The instance count at the first synthesis is recorded under Size.
@@ -115,8 +123,23 @@ Small tiles
 ~~~~~~~~~~~
 
 With very small two-pass tiles the drain of a buffer can still be reading when the next tile on that buffer arrives.
-The exact stall figures for back-to-back two-pass tiles are measured by the testbench and given here once the
-RTL is complete.
+Take back-to-back two-pass tiles of ``N`` rows, rows presented in every cycle the stall allows, the first pass as
+overwrites, and ``drain_ready`` high. If tile ``i`` has its last row admitted in cycle ``c``, its buffer's first drain
+read is issued in cycle ``c+6`` (the first cycle with no row of that buffer left between S2 and W) and row ``r`` is read
+in cycle ``c+6+2r``. Row ``r`` of tile ``i+2`` on the same buffer reaches S1 in cycle ``c+2N+1+r`` and passes interlock
+2 only once the drain has read row ``r``, which holds for every row when ``N`` is 5 or more.
+
+====  ===============================================================
+N     Stall cycles at each tile boundary, in steady state
+====  ===============================================================
+3     4 and 0 in alternation (rows 1 and 2 of the first pass wait one cycle each)
+4     3 and 0 in alternation (row 3 waits one cycle, and the two rows behind it are held)
+5+    0
+====  ===============================================================
+
+One blocked cycle costs more than one stall cycle, because ``arr_stall`` stays high until every row held behind the
+blocked one has been admitted. Only every second boundary stalls, because the delay moves the next boundary clear of the
+drain. Interlock 3 never acts in this traffic: the overwrite pass of tile ``i+2`` ends after the drain's last read.
 
 Reset
 -----
