@@ -245,7 +245,10 @@ module acc_command (
   end
 
   // Checks
-  a_skid_only_behind_wait : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !skid_valid || (command_valid && is_open));
+  always_ff @(posedge clk) begin
+    if (hold_idle === 1'b0) begin
+      a_skid_only_behind_wait : assert (!skid_valid || (command_valid && is_open));
+    end
+  end
 
 endmodule

@@ -150,9 +150,11 @@ module acc_input (
   end
 
   // Checks
-  a_storage_overflow : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !(arr_valid && !drop && !port_load));
-  a_queue_order : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !(queue_valid[1] && !queue_valid[0]));
+  always_ff @(posedge clk) begin
+    if (hold_idle === 1'b0) begin
+      a_storage_overflow : assert (!(arr_valid && !drop && !port_load));
+      a_queue_order : assert (!(queue_valid[1] && !queue_valid[0]));
+    end
+  end
 
 endmodule

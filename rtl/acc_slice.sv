@@ -193,8 +193,15 @@ module acc_slice #(
     assign read_address[b] = drain_read_here[b] ? drain_read_row : s1_row;
     assign write_enable[b] = w_valid && (w_buffer == 1'(b));
 
-    a_read_collision : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-      !(accumulate_read[b] && drain_read_here[b]));
+    always_ff @(posedge clk) begin
+
+      if (hold_idle === 1'b0) begin
+
+        a_read_collision : assert (!(accumulate_read[b] && drain_read_here[b]));
+
+      end
+
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_write_data
@@ -394,22 +401,24 @@ module acc_slice #(
   );
 
   // Tile control checks
-  a_take_allowed : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !take || take_allowed);
-  a_admit_open : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !s1_valid || tile_open);
-  a_start_owner : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !(drain_start && tile_open && (open_buffer == drain_start_buffer)));
+  always_ff @(posedge clk) begin
+    if (hold_idle === 1'b0) begin
+      a_take_allowed : assert (!take || take_allowed);
+      a_admit_open : assert (!s1_valid || tile_open);
+      a_start_owner : assert (!(drain_start && tile_open && (open_buffer == drain_start_buffer)));
+    end
+  end
 
   // Drain ordering checks
   // A drain start rewrites its buffer's drain copy, so no beat of that buffer may
   // still be waiting for lane entry.
-  a_drain_copy_in_use : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !(drain_start && read_pending && (read_pending_buffer == drain_start_buffer))
-    && !(drain_start && lane_valid && !lane_odd && (lane_buffer == drain_start_buffer)));
-  a_lane_spacing : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    !(read_pending && lane_valid && !lane_odd));
-  a_lanes_aligned : assert property (@(posedge clk) disable iff (hold_idle !== 1'b0)
-    &lane_out_valid || !(|lane_out_valid));
+  always_ff @(posedge clk) begin
+    if (hold_idle === 1'b0) begin
+      a_drain_copy_in_use : assert (!(drain_start && read_pending && (read_pending_buffer == drain_start_buffer))
+                                    && !(drain_start && lane_valid && !lane_odd && (lane_buffer == drain_start_buffer)));
+      a_lane_spacing : assert (!(read_pending && lane_valid && !lane_odd));
+      a_lanes_aligned : assert (&lane_out_valid || !(|lane_out_valid));
+    end
+  end
 
 endmodule
