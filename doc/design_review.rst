@@ -39,3 +39,21 @@ never selected; a tile switch with rows of both buffers in flight, kept apart by
 the one-cycle stall latency; long drain back-pressure without deadlock; the outline (171 x 85.5 um core at 53%), pin
 counts on every edge, the command and drain port budgets, the SRAM read path, and the FP32 stage depth against the
 period.
+
+A second review of the plan and the requirements, again by reading alone, gave three more cases. Each is now settled
+in the interface specification and covered by a testbench run.
+
+==== ======== ============================================================ ============================================================ ==========================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ==========================
+R1   serious  A TILE_OPEN waits and ``cmd_ready`` falls. The sequencer     A packet transfers only when ``cmd_valid`` and ``cmd_ready``  ``+test=config``
+              holds the next packet (valid high, ready low). A slice that   are both high. The skid register holds only the packet that
+              takes one more packet after the fall takes it twice and       transferred in the last cycle before ``cmd_ready`` fell.
+              opens one tile too many.
+R2   serious  The configuration has an output type apart from the format,  The output type follows the format: INT32 tiles drain as     ``+test=config``,
+              but the lanes define only INT32 to INT8 and FP32 to BF16, so  INT8 and FP32 tiles as BF16. No packet carries an output     ``+test=corners``
+              INT32 with a BF16 output would leave as a saturated INT8.     type, so no undefined combination exists.
+R3   serious  Three one-pass tiles of three rows on buffers 0, 1, 0: the   Each word takes its configuration from the drain copy as it  ``+test=config``
+              third tile's drain start rewrites buffer 0's drain copy      enters its lane and carries it through all four stages.
+              while the first tile's last beat is still in a lane.
+==== ======== ============================================================ ============================================================ ==========================

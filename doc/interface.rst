@@ -42,7 +42,9 @@ There is no handshake in the other direction. The stall has one cycle of latency
   (so the shortest legal spacing is three cycles, for example rows at cycles 10 and 13).
 
 ``arr_stall`` is registered. It is high in cycle t+1 exactly when, at the end of cycle t, a row is held in the slice
-waiting for admission (see Admission). Held rows are admitted in the order in which they arrived,
+waiting for admission (see Admission). A row presented in cycle t-1 has its admission cycle (S1) in cycle t. It is held
+if it is not admitted then, and so is every row that arrives behind a held row. A row that is admitted in its S1 cycle is
+never held, so a steady stream of admitted rows keeps ``arr_stall`` low. Held rows are admitted in the order in which they arrived,
 one per cycle at most, so ``arr_stall`` stays high until the last held row has been admitted.
 When the array keeps the rules above, no row is lost and at most three rows are held.
 
@@ -56,8 +58,11 @@ Command port
 ``cmd_valid`` and ``cmd_ready`` are both high in that cycle. The sequencer must hold the packet until it transfers.
 ``cmd_ready`` is registered, and the slice keeps a one-packet skid register, so a packet that transfers in the
 last cycle before ``cmd_ready`` falls is never lost.
-``cmd_ready`` is high in cycle t+1 exactly when, at the end of cycle t, the skid register is empty and the
-command register does not hold a tile-open that waits.
+A packet that transfers in cycle t is in the command register in cycle t+1 and is decoded there, or, if the command
+register is still occupied, waits in the skid register. ``cmd_ready`` is high in cycle t+1 exactly when, at the end of
+cycle t, the skid register is empty and no TILE_OPEN spent cycle t in the command register without being taken.
+A TILE_OPEN that has only just arrived does not yet count as waiting, so ``cmd_ready`` can stay high for one cycle after
+it arrives, and the packet that transfers in that cycle goes to the skid register.
 
 Packets are decoded strictly in the order in which they transfer, at most one per cycle.
 A tile-open that waits blocks the packets behind it, which stay undecoded in the skid register.
