@@ -1078,8 +1078,14 @@ module acc_slice_tb;
     stimulus.set_drain(1, READY_RANDOM, 20);
     run(60);
     pulse_reset(1);
+
+    // The queue pointers must restart together, so the traffic after this reset is drained under back-pressure
+    drain_default_mode = READY_RANDOM;
+    drain_default_param = 30;
     small_traffic(1'b1);
     run_until_quiet();
+    drain_default_mode = READY_ALWAYS;
+    drain_default_param = 100;
 
     // During a drain, with a beat transferring in the reset cycle
     stimulus.tile(32, 1, 1'b0);
