@@ -32,6 +32,59 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/con
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
+# Clock tree, routing and the final views. Each stage restarts only when its input database or hooks change.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINISH_SCRIPTS)
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Timing of the routed design at both corners, in each mode, on the final extraction
+ROUTE_TIMING = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	$(LAYOUT) -threads $(THREADS) -exit -no_init flow/report_routed_timing.tcl
+
+$(FLOW_OUT)/route_timing.rpt: $(RESULTS)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/report_routed_timing.tcl
+	MODE=func SDC=$(SDC_FUNC) REPORT=$(FLOW_OUT)/route_timing.func $(ROUTE_TIMING) > $(FLOW_OUT)/route_timing.func.log 2>&1 \
+	  || (tail -30 $(FLOW_OUT)/route_timing.func.log; exit 1)
+	MODE=shift SDC=$(SDC_SHIFT) REPORT=$(FLOW_OUT)/route_timing.shift $(ROUTE_TIMING) > $(FLOW_OUT)/route_timing.shift.log 2>&1 \
+	  || (tail -30 $(FLOW_OUT)/route_timing.shift.log; exit 1)
+	cat $(FLOW_OUT)/route_timing.func $(FLOW_OUT)/route_timing.shift > $@
+	cat $@
+
+# Clock measurement at every corner and mode, one session each
+CHECK_CLOCK = DEF=$(FLOW_OUT)/final.def LEFS="$(LEFS)" SPEF=$(FLOW_OUT)/final.spef \
+	$(LAYOUT) -threads $(THREADS) -exit -no_init scripts/check_clock.tcl
+
+$(FLOW_OUT)/clock.rpt: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/check_clock.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $@.log
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  for mode in func shift; do \
+	    case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; esac; \
+	    LIBS="$$libs" CORNER=$$corner MODE=$$mode SDC=$$sdc $(CHECK_CLOCK) >> $@.log 2>&1 \
+	      || { grep -E "^(Clock|FAIL)|rror" $@.log; exit 1; }; \
+	  done; \
+	done
+	grep -E "^Clock" $@.log > $@
+	cat $@
+
+# The clock check must fail on a clock-path slew limit that the routed tree exceeds
+test-clock-check: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/check_clock.tcl
+	@LIBS="$(TYPICAL_LIBS)" CORNER=typical MODE=func SDC=$(SDC_FUNC) LIMITS=tests/cases/clock/tight_slew.sdc \
+	  $(CHECK_CLOCK) > $(FLOW_OUT)/clock_negative.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL clock slew" $(FLOW_OUT)/clock_negative.log; then \
+	  echo "clock check: tight slew limit caught"; else echo "clock check: tight slew limit missed"; exit 1; fi
+
 # Placed database as DEF, timing at placement, flow checks
 $(FLOW_OUT)/placed.def: $(RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_OUT)
