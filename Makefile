@@ -19,6 +19,9 @@ SDC_SHIFT := constraints/shift.sdc
 
 FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+FINISH_SCRIPTS := flow/final_report.tcl
 
 include flow/cells.mk
 
@@ -27,11 +30,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(ASAP7_USE_VT),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 .PHONY: all synth outline floorplan place place-views flow-checks equivalence early-signoff ci-flow check-floorplan test-floorplan-check clean-flow
+.PHONY: cts route finish route-views test-clock-check
 
 all: place-views
 
@@ -45,8 +51,30 @@ place: $(RESULTS)/3_place.odb
 
 place-views: $(FLOW_OUT)/placed.def $(FLOW_OUT)/place_timing.rpt $(FLOW_OUT)/place_ir.rpt $(FLOW_OUT)/placed.png
 
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+finish: $(RESULTS)/6_final.odb
+
+# Routed design under stable names, with its timing, clock figures and picture
+route-views: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/route_timing.rpt \
+	$(FLOW_OUT)/clock.rpt $(FLOW_OUT)/routed.png
+
+# The final report step writes the DEF, netlist and SPEF beside the database
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.%: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.$* $@
+
+$(FLOW_OUT)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(FLOW_OUT)/routed.png: $(FLOW_OUT)/final.def flow/picture.tcl
+	DEF=$< LEFS="$(LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_OUT)/routed_picture.log 2>&1 \
+	  || (tail $(FLOW_OUT)/routed_picture.log; exit 1)
+
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(ORFS_DIR) $(FLOW_OUT)/checks $(EQUIVALENCE_DIR) $(FLOW_OUT)/placed.* $(FLOW_OUT)/place_*
+	rm -rf $(SYNTH_DIR) $(ORFS_DIR) $(FLOW_OUT)/checks $(EQUIVALENCE_DIR) $(FLOW_OUT)/placed.* $(FLOW_OUT)/place_* \
+	  $(FLOW_OUT)/final.* $(FLOW_OUT)/route_timing.* $(FLOW_OUT)/clock.* $(FLOW_OUT)/routed*
 
 # Constraint modes for the flow checks: the flow leaves scan_en free
 SDC_func := $(SDC_FUNC)
@@ -77,7 +105,38 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed DEF
 early-signoff: $(FLOW_OUT)/placed.def
-	signoff run signoff/acc_slice.toml --early $(FLOW_OUT)/placed.def
+	signoff run signoff/acc_slice.toml --early $(FLOW_OUT)/placed.def --out $(BUILD)/signoff/early
 
 # Continuous integration: synthesis through placement, the flow checks, equivalence and early sign-off
 ci-flow: place-views flow-checks check-floorplan test-floorplan-check equivalence early-signoff
+
+# Reference model against the arithmetic vectors
+include tests/tests.mk
+
+# Sign-off's function checks on the RTL and the testbench
+.PHONY: signoff-function ci
+signoff-function:
+	signoff run signoff/acc_slice.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+
+# The README's test command
+ci: check-tools signoff-function model-check model-check-bad ci-flow
+
+# Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
+include tools/checks.mk
+include scripts/checks.mk
+
+# Whole sign-off on the routed layout, then the own checks that sign-off does not make. Every step runs, and the target
+# fails if any of them failed.
+.PHONY: signoff own-checks
+SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
+
+signoff: route-views
+	status=0; \
+	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: route-views
+	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --netlist $(SYNTH_DIR)/acc_slice.v
+	$(MAKE) --no-print-directory test-floorplan-check test-clock-check

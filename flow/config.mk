@@ -48,6 +48,45 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Corners from the clock tree on: setup at SS, hold at FF, the SRAM's typical view in both. Placement keeps the
+# slow corner alone, so these apply only to the stages after it.
+ifneq ($(filter do-4% do-5% do-6% do-cts do-grt do-route do-finish,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+
+# Hold repair may use the kit's delay cells (HB*xp67), which the platform bars with every other *xp* cell to
+# ease congestion. The array inputs then get their 145 ps of hold delay from a few cells instead of ten buffers.
+XP_CELLS = *xp2*_ASAP7* *xp33*_ASAP7* *xp5*_ASAP7* *xp75*_ASAP7* AOI31xp67* INVxp67* NAND2xp67* NOR2xp67* OAI31xp67*
+override export DONT_USE_CELLS = $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(XP_CELLS)
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree. Levels above the leaves route on M6 and M7. Timing is repaired by our own hook once the
+# constraints have been read again with the tree built.
+export MIN_CLK_ROUTING_LAYER = M6
+export CLOCK_TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 2
+
+# The flow unsets SDC_FILE before the clock tree stage, so our hook reads the constraints under a name of its own.
+export TIMING_SDC = $(SDC_FILE)
+
+# SRAM clock pins hang on the register tree about 50 ps before the register mean
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 25
+export SRAM_CLOCK_REACH = 20
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# Final report and GDS. The SRAM has no layout of its own.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*

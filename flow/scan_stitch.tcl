@@ -1,11 +1,15 @@
 # Scan stitching by location after global placement. The scan flops are cut into bands of equal count from south to north,
 # and chain i runs east along the lower half of band i and back west along the upper half, so it starts and ends near its
-# pins on the west edge. Each chain gets a buffer at both of its ports, and the tie that held scan_out low is removed.
+# pins on the west edge. Each chain gets a buffer at its input and an AND with scan_en at its output, and the tie that held
+# scan_out low is removed. The AND keeps scan_out low in functional mode, as the RTL has it, because a chain ends on
+# datapath flops that are not reset and would otherwise leave scan_out unknown after reset.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -106,8 +110,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       remove_dead_drivers $old_driver
     }
   }
-  add_buffer $buffer_master "scan_chain${chain}_out_buffer" [output_net [lindex $order end] QN] $out_net \
-    [[$block getCoreArea] xMin] [[$scan_out getBBox] yMin]
+  set gate [odb::dbInst_create $block $gate_master "scan_chain${chain}_out_gate"]
+  [$gate findITerm A] connect [output_net [lindex $order end] QN]
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation [[$block getCoreArea] xMin] [[$scan_out getBBox] yMin]
+  $gate setPlacementStatus PLACED
 
   puts "Scan chain $chain: [llength $order] flops, scan_in\[$chain\] to scan_out\[$chain\]"
 }

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/acc_slice.v"
-def = "build/flow/results/acc_slice/base/6_final.def"
-gds = "build/flow/results/acc_slice/base/6_final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
