@@ -173,22 +173,32 @@ zero everywhere, so at the fast corner every array input needs about 145 ps of h
 Clock
 -----
 
-``clk`` enters at the middle of the west edge. The tree is a trunk along the macro band on M6 and M7 with branches
-north and south and the clock gates at the leaves. The macros' clock pins hang on the register tree, tapped about
-50 ps early, which covers most of their 50 ps input hold. Port registers stay within sign-off's window around the
-mean arrival (5% of the period or 30 ps on ASAP7).
+``clk`` enters at the middle of the west edge. The tree's upper levels run on M6 and M7 along the macro band, with
+branches north and south, and the clock gates are leaves of the upper tree, each with its own small tree below it.
+A hand-placed trunk with one tap buffer north and south of each macro pair was tried first, but the tree builder then
+builds each tap's tree on its own and does not balance them, which gave 214 ps of skew (run r02), so the tree builder
+now builds the whole tree with its upper levels held to M6 and M7.
+
+The macros' clock pins are taken off the clock before the tree is built and are hung afterwards on buffers of the
+register tree that arrive about 50 ps before the mean register arrival, which covers most of their 50 ps input hold.
+Port registers stay within sign-off's window around the mean arrival (5% of the period or 30 ps on ASAP7).
+The ``arr_stall`` path leaves 376 ps for insertion delay, clock to output and the output buffer, so the insertion delay
+to that register should stay under about 215 ps at SS and the mean insertion under about 270 ps.
 
 Floorplan
 ---------
 
-The synthesized standard cells (about 5,500 um2 expected) and the macros (8 x 280.9 = 2,247 um2) over a core at 53%
-give 14,600 um2, which with a 2:1 outline is a core of about 171 x 85.5 um. The outline is fixed at RTL freeze from
-the first synthesis.
+The first synthesis of the full RTL gave 27,378 cells with 6,347 um2 of area including the macros
+(8 x 280.9 = 2,247 um2). At 53% that needs a core of 12,000 um2, and with a 2:1 outline and the row and site grid
+the core is 155.52 x 77.76 um (288 rows of 2,880 sites) inside a die of 159.84 x 79.92 um, at 52.9% starting
+utilization. The plan had expected about 36,000 cells and 5,500 um2 of cells, which would have given 171 x 85.5 um.
+The outline is fixed at RTL freeze from the synthesis of the frozen RTL.
 
 The macros sit in a band across the middle of the core, in four pairs from west to east. Pair ``k`` serves columns
 ``2k`` and ``2k+1`` and sits under those columns' pins. Its buffer 0 macro is mirrored (MY) so its pins face east,
-and its buffer 1 macro is unmirrored (R0) with its pins facing west, across a channel of about 26 um that holds the
-pair's accumulate datapath. A pair is 8.36 + 26 + 8.36 = 42.7 um wide, and four pairs fill the 171 um core.
+and its buffer 1 macro is unmirrored (R0) with its pins facing west, across a channel that holds the pair's accumulate
+datapath. Four pairs fill the 155.52 um core at a pitch of 39.0 um, so each channel is 39.0 - 2 x 8.36 - 0.54 = 21.8 um
+wide after the 0.54 um gap between neighbouring pairs.
 Neighbouring pairs stand back to back with a hard blockage between them, so no short row is left without taps.
 The north band holds the port registers, the hold queue, S1, S2 and the forward compare, with the control pins at the
 middle of the north edge. The south band holds drain lane ``k`` under pair ``k``, its 16 bits of ``drain_data`` on the
@@ -216,5 +226,8 @@ cells. The Vt recovery ECO then swaps cells to RVT by slack until RVT is at leas
 Size
 ----
 
-The planned size is about 36,000 synthesized cells and 50,000 placed instances, including about 2,500 hold buffers on
-the array inputs. The first synthesis count is recorded here when it is made.
+The first synthesis of the full RTL (run r01) gave 27,378 cells, 7,018 of them registers, and 4,155 um2 of standard
+cells. Placement added repair buffers and the ``scan_en`` tree (29,091 cells) and 1,875 taps. Routing adds the clock
+tree and about 3,700 hold cells, mostly on the array inputs and the scan links, for about 33,000 cells, plus fill.
+``DRAIN_LANES`` stays at 4: it is the largest accepted value, so it comes nearest the planned 50,000 instances, and it
+is the only value that drains a buffer in 256 cycles.

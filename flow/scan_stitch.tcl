@@ -1,6 +1,6 @@
 # Scan stitching by location after global placement. The scan flops are cut into bands of equal count from south to north,
 # and chain i runs east along the lower half of band i and back west along the upper half, so it starts and ends near its
-# pins on the west edge. Each chain gets a buffer at its input and an AND with scan_en at its output, and the tie that held
+# pins on the west edge. Each chain gets a buffer at its input and an AND with scan_en and a buffer at its output, and the tie that held
 # scan_out low is removed. The AND keeps scan_out low in functional mode, as the RTL has it, because a chain ends on
 # datapath flops that are not reset and would otherwise leave scan_out unknown after reset.
 
@@ -110,12 +110,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       remove_dead_drivers $old_driver
     }
   }
+  set gated_net [odb::dbNet_create $block "scan_chain${chain}_out"]
   set gate [odb::dbInst_create $block $gate_master "scan_chain${chain}_out_gate"]
   [$gate findITerm A] connect [output_net [lindex $order end] QN]
   [$gate findITerm B] connect $scan_en_net
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   $gate setLocation [[$block getCoreArea] xMin] [[$scan_out getBBox] yMin]
   $gate setPlacementStatus PLACED
+  add_buffer $buffer_master "scan_chain${chain}_out_buffer" $gated_net $out_net \
+    [[$block getCoreArea] xMin] [[$scan_out getBBox] yMin]
 
   puts "Scan chain $chain: [llength $order] flops, scan_in\[$chain\] to scan_out\[$chain\]"
 }

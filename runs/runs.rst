@@ -1,11 +1,15 @@
 Layout runs
 ===========
 
-One row for each layout run that decided something. WNS and TNS are setup slack at the SS corner (ideal clock before
-the tree), hold at the FF corner where a tree exists. Area is the placed standard-cell area without taps.
+One row for each layout run that decided something. WNS and TNS are setup slack at the SS corner (with an ideal clock
+before the tree), hold is at the FF corner once a tree exists, and area is the placed standard-cell area without taps
+and fill. Rows r02 to r07 share one record.
 
-=====  ======  ==========  ==========  ========  ========  ========  =========  =========  ===============================
-Run    Commit  Stage       WNS (ps)    TNS (ps)  Hold      Overflow  DRC        Area um2   Record
-=====  ======  ==========  ==========  ========  ========  ========  =========  =========  ===============================
-r01    4abfec9 placement   +48.8       0         not run   not run   not run    4,792      ``r01_trial_placement.rst``
-=====  ======  ==========  ==========  ========  ========  ========  =========  =========  ===============================
+===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
+Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
+===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
+r01  4abfec9         placement  +48.8      0          not run    not run   not run  4,792        r01_trial_placement.rst
+r02  before bc6a49d  routed     not timed  not timed  not timed  0         474      not counted  r02_clock_tree_and_routing.rst
+r07  bc6a49d         GDS        +20.5      0          +4.3       0         0        5,128        r02_clock_tree_and_routing.rst
+r08  2ff08d1         sign-off   +11.3      0          +4.0       0         0        5,127        r08_first_signoff.rst
+===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -263,7 +263,7 @@ def check_supply(checker, design, settings):
 
 
 def reachable(design, masters, pin_net, net):
-    """Pins that a net reaches directly or through buffers."""
+    """Pins that a net reaches directly or through repeaters, and through the AND with scan_en at a chain's end."""
     found = []
     queue = [net]
     visited = set()
@@ -273,7 +273,9 @@ def reachable(design, masters, pin_net, net):
             continue
         visited.add(current)
         for instance, pin in design.nets[current]:
-            if pin == "A" and re.match(r"(BUF|HB)", masters.get(instance, "")):
+            master = masters.get(instance, "")
+            output_gate = re.fullmatch(r"scan_chain\d+_out_gate", instance) and master.startswith("AND2")
+            if pin == "A" and (re.match(r"(BUF|HB|INV|CKINV)", master) or output_gate):
                 queue.append(pin_net.get((instance, "Y")))
             else:
                 found.append((instance, pin))

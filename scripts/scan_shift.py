@@ -9,6 +9,7 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)")
+OUTPUT_GATE = re.compile(r"^scan_chain\d+_out_gate$")
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*$", re.DOTALL)
@@ -77,6 +78,10 @@ class Netlist:
     def scan_flops(self):
         return [inst for inst in self.instances.values() if SCAN_FLOP.match(inst.master)]
 
+    def output_gate(self, inst):
+        """The AND with scan_en in front of a scan output passes the chain unchanged while scan_en is high."""
+        return bool(OUTPUT_GATE.match(inst.name.lstrip("\\"))) and inst.master.startswith("AND2")
+
     def next_stops(self, net):
         """Scan inputs and scan outputs reachable from a net through repeaters, with the repeaters and inversions."""
         stops = []
@@ -94,7 +99,7 @@ class Netlist:
                 inst = self.instances[name]
                 if pin == "SI" and SCAN_FLOP.match(inst.master):
                     stops.append(("flop", name, repeaters, inversions))
-                elif pin == "A" and REPEATER.match(inst.master) and "Y" in inst.pins:
+                elif pin == "A" and "Y" in inst.pins and (REPEATER.match(inst.master) or self.output_gate(inst)):
                     inverting = bool(INVERTER.match(inst.master))
                     pending.append((inst.pins["Y"], repeaters + 1, inversions + inverting))
         return stops
