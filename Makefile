@@ -116,7 +116,7 @@ include tests/tests.mk
 # Sign-off's function checks on the RTL and the testbench
 .PHONY: signoff-function ci
 signoff-function:
-	signoff run signoff/acc_slice.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 # The README's test command
 ci: check-tools signoff-function model-check model-check-bad ci-flow
@@ -140,3 +140,78 @@ own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
 	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory test-floorplan-check test-clock-check
+
+# ---------------------------------------------------------------------------------------------------------------
+# Hand-off views for chip integration
+
+.PHONY: views test-views-check
+
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS_ss = $(SLOW_LIBS)
+VIEW_LIBS_tt = $(TYPICAL_LIBS)
+VIEW_LIBS_ff = $(FAST_LIBS)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/acc_slice,.gds .lef .v .spef .func.sdc .shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acc_slice_$(corner).lib)
+PORT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).rpt)
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/check.log
+
+$(VIEWS_DIR)/acc_slice.gds $(VIEWS_DIR)/acc_slice.v $(VIEWS_DIR)/acc_slice.spef: $(VIEWS_DIR)/acc_slice.%: $(FLOW_OUT)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/acc_slice.%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/acc_slice.lef: $(RESULTS)/6_final.odb flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	ODB=$< LEF=$@ $(VIEW_ABSTRACT) > $(VIEWS_DIR)/abstract.log 2>&1 || (tail $(VIEWS_DIR)/abstract.log; exit 1)
+
+# The models are written without the SDC's driving cells. The model writer counts the clock port's driver into
+# every arc, which would hide about 25 ps of hold at the core, and the core brings drivers of its own.
+$(VIEWS_DIR)/timing_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v -E '^\s*set_driving_cell' $< > $@
+	@if grep -n set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
+
+# One corner a session, because with several loaded every model gets the slow clock-to-output. scan_en is left
+# free, as in the flow, so that the scan ports get arcs too.
+$(VIEWS_DIR)/acc_slice_%.lib $(VIEWS_DIR)/port_timing_%.rpt: $(RESULTS)/6_final.odb $(FLOW_OUT)/final.spef \
+		$(VIEWS_DIR)/timing_model.sdc flow/write_views.tcl
+	LIBS="$(VIEW_LIBS_$*)" ODB=$(RESULTS)/6_final.odb SPEF=$(FLOW_OUT)/final.spef SDC=$(VIEWS_DIR)/timing_model.sdc \
+	  FLOW_SCAN_EN_FREE=1 LIBRARY=acc_slice_$* LIBERTY=$(VIEWS_DIR)/acc_slice_$*.lib \
+	  PORT_TIMING=$(VIEWS_DIR)/port_timing_$*.rpt $(VIEW_TIMING) > $(VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || (tail -30 $(VIEWS_DIR)/timing_$*.log; exit 1)
+
+# Views against the RTL's ports, the die and the routed timing
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl rtl/acc_slice.sv --def $(FLOW_OUT)/final.def \
+	--clock-report $(FLOW_OUT)/clock.rpt --allow signoff/acc_slice.toml
+VIEW_ARGUMENTS = --lef $(VIEWS_DIR)/acc_slice.lef --netlist $(VIEWS_DIR)/acc_slice.v --spef $(VIEWS_DIR)/acc_slice.spef \
+	--gds $(VIEWS_DIR)/acc_slice.gds
+TIMING_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEWS_DIR)/acc_slice_$(corner).lib \
+	$(VIEWS_DIR)/port_timing_$(corner).rpt)
+
+$(VIEWS_DIR)/check.log: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py rtl/acc_slice.sv $(FLOW_OUT)/final.def \
+		$(FLOW_OUT)/clock.rpt signoff/acc_slice.toml
+	$(CHECK_VIEWS) $(VIEW_ARGUMENTS) $(TIMING_ARGUMENTS) > $@.part 2>&1 || (cat $@.part; exit 1)
+	mv $@.part $@
+	cat $@
+
+# The check must fail on an abstract without scan_out[7] and on the slow model handed off as the fast one
+test-views-check: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py
+	@mkdir -p $(VIEWS_DIR)/bad
+	@sed '/^  PIN scan_out\[7\]$$/,/^  END scan_out\[7\]$$/d' $(VIEWS_DIR)/acc_slice.lef > $(VIEWS_DIR)/bad/no_scan_out.lef
+	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS:$(VIEWS_DIR)/acc_slice.lef=$(VIEWS_DIR)/bad/no_scan_out.lef) $(TIMING_ARGUMENTS) \
+	  > $(VIEWS_DIR)/bad/no_scan_out.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL lef pins: missing scan_out\[7\]" $(VIEWS_DIR)/bad/no_scan_out.log; then \
+	  echo "views check: abstract without scan_out[7] caught"; \
+	else cat $(VIEWS_DIR)/bad/no_scan_out.log; echo "views check: abstract without scan_out[7] missed"; exit 1; fi
+	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS) --timing ss $(VIEWS_DIR)/acc_slice_ss.lib $(VIEWS_DIR)/port_timing_ss.rpt \
+	  --timing ff $(VIEWS_DIR)/acc_slice_ss.lib $(VIEWS_DIR)/port_timing_ff.rpt > $(VIEWS_DIR)/bad/slow_as_fast.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL ff clock to output arr_stall" $(VIEWS_DIR)/bad/slow_as_fast.log; then \
+	  echo "views check: slow model as the fast one caught"; \
+	else cat $(VIEWS_DIR)/bad/slow_as_fast.log; echo "views check: slow model as the fast one missed"; exit 1; fi

@@ -12,4 +12,5 @@ r01  4abfec9         placement  +48.8      0          not run    not run   not r
 r02  before bc6a49d  routed     not timed  not timed  not timed  0         474      not counted  r02_clock_tree_and_routing.rst
 r07  bc6a49d         GDS        +20.5      0          +4.3       0         0        5,128        r02_clock_tree_and_routing.rst
 r08  2ff08d1         sign-off   +11.3      0          +4.0       0         0        5,127        r08_first_signoff.rst
+r09  240237a         sign-off   +15.8      0          +2.9       0         0        5,135        r09_signoff_pass.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

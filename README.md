@@ -5,29 +5,33 @@ FP32 or INT32 column sums every cycle, adds it into one of two ping-pong buffers
 other buffer through four requantization lanes (ReLU, then INT8 or BF16) to a 64-bit valid/ready port. It is
 hardened as one ASAP7 macro at 850 MHz and placed 64 times on the chip.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
 ## Status
 
-Figures from commit `4abfec9`, run r01 (`runs/r01_trial_placement.rst`). Measured at placement with an ideal clock.
+Figures from commit `240237a`, run r09 (`runs/r09_signoff_pass.rst`): sign-off on the routed layout gave
+`SIGNOFF PASS acc_slice: 28 passed`, and the project's own checks (`make own-checks`) passed on the same layout.
+This is a block of one level, so its flat timing is its own timing.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (r09) |
 |---|---|---|
-| Clock | 850 MHz at SS, 5% OCV, setup uncertainty 35 ps | setup slack +48.8 ps at placement (ideal clock) |
-| Hold at FF | met | not run (no clock tree yet) |
-| Array, command, drain budgets | 765, 530, 470 ps | worst interface slack +247.6 ps (array inputs, ideal clock) |
-| Outline | 2:1, 53% starting utilization | 155.52 x 77.76 um core, 2:1, 52.9% |
+| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +15.8 ps at SS |
+| Hold | met at FF, uncertainty 8 ps | hold slack +2.9 ps at FF |
+| Array, command, drain budgets | 765, 530, 470 ps | met (`arr_stall` output +53.9 ps at SS) |
+| Scan shift mode | 100 MHz | setup slack +5.4 ns |
+| Outline | 2:1, 53% starting utilization | 159.84 x 79.92 um die, 155.52 x 77.76 um core, 52.9% |
 | Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 0.92% (placed grid, estimate, fed at all M9 pins) |
-| SLVT share | at most 28% of cells | 7.1% |
-| Instances | about 50,000 placed | 29,091 cells and 1,875 taps at placement |
-| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 (testbench workload) |
-| RVT after the Vt recovery ECO | at least 35% | not run |
-| Sign-off | SIGNOFF PASS | not run as a whole; lock, design, bench pass |
+| Static IR drop | 3% per rail | 0.66% (sign-off, at the SRAMs' Liberty power of 4.7 mW each) |
+| SLVT share | at most 28% of cells | 6.1% |
+| Instances | about 50,000 placed | 33,230 cells placed (27,370 synthesized) plus taps and fill |
+| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 |
+| DRC, router, LVS | clean | 0, 0, pass |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% |
+| RVT after the Vt recovery ECO | at least 35%, timing met | not done yet |
 
-The design is not signed off: only trial-netlist work (specification, RTL, testbench, flow through placement) has
-been done, and no routed layout or whole sign-off run exists yet. Open items stand in `signoff/pending` and
-`tb/pending`.
+The Vt recovery ECO and its sign-off configuration do not exist yet, and the hand-off views are not built by the
+release flow yet. Until a `make signoff` from a clean checkout has passed, the figures above come from the working
+build of that commit. Open items, when there are any, stand in `signoff/pending` and `tb/pending`.
 
 ## Documents
 
@@ -36,6 +40,7 @@ been done, and no routed layout or whole sign-off run exists yet. Open items sta
 | `doc/plan.rst` | the plan: targets, pipeline, budgets, floorplan, clock, power grid, size |
 | `doc/interface.rst` | ports, packets, ordering and hazard outcomes, arithmetic, reset: what is seen at the ports |
 | `doc/design_review.rst` | the review findings and the test or run that covers each |
+| `doc/integration.rst` | pins, timing, reset, test and power for chip integration |
 | `tb/README.rst` | the testbench runs |
 | `tests/README.rst` | the arithmetic vectors and the model check |
 | `runs/` | the table of layout runs and a record of each run that decided something |
@@ -43,7 +48,7 @@ been done, and no routed layout or whole sign-off run exists yet. Open items sta
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, design, bench and mutant checks, the
+The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, design, bench, coverage and mutant checks, the
 reference model against the arithmetic vectors, the flow from synthesis through placement with its constraint,
 layout and floorplan checks, the equivalence of the placed netlist with the RTL, and sign-off's early checks on the
 placed DEF. Every result is rebuilt from committed files into `build/`.
@@ -57,5 +62,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make ci` | the CI checks above |
 | `make synth` | synthesized netlist in `build/flow/synth` |
 | `make place-views` | placed DEF, timing and IR reports and the layout picture in `build/flow` |
+| `make route-views` | routed DEF, GDS, netlist, SPEF, timing and clock reports and the picture |
+| `make signoff` | the whole sign-off run on the routed layout, then `make own-checks` |
 | `make model-check` | reference model against `tests/cases` |
 | `make vectors` | regenerates `tests/cases` from `tests/gen_vectors.py` |
