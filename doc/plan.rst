@@ -231,3 +231,11 @@ cells. Placement added repair buffers and the ``scan_en`` tree (29,091 cells) an
 tree and about 3,700 hold cells, mostly on the array inputs and the scan links, for about 33,000 cells, plus fill.
 ``DRAIN_LANES`` stays at 4: it is the largest accepted value, so it comes nearest the planned 50,000 instances, and it
 is the only value that drains a buffer in 256 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``db4fad3``. Its synthesis has 27,378 cells (7,018 registers and the 8 macros) and
+6,347 um2 including 2,247 um2 of macros, which at 53% starting utilization gives a core of 155.52 x 77.76 um in a die
+of 159.84 x 79.92 um. That outline is now fixed in the layout settings. A later RTL change needs a reason from a
+report, a review or a failing test.

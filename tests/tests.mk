@@ -17,6 +17,7 @@ vectors:
 	$(PYTHON) tests/gen_vectors.py --out tests/cases
 
 $(model_check): $(MODEL_PACKAGE) tests/model_check_tb.sv
+	mkdir -p $(vectors_build)/obj
 	$(VERILATOR) --binary -j 4 -Wno-fatal --top-module model_check_tb -Mdir $(vectors_build)/obj $^
 
 model-check: $(model_check) $(vector_files)

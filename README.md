@@ -13,6 +13,9 @@ Figures from commit `240237a`, run r09 (`runs/r09_signoff_pass.rst`): sign-off o
 `SIGNOFF PASS acc_slice: 28 passed`, and the project's own checks (`make own-checks`) passed on the same layout.
 This is a block of one level, so its flat timing is its own timing.
 
+RTL freeze: the RTL is frozen at commit `db4fad3` (27,378 synthesized cells, 6,347 um2 with the macros), and the
+outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 um and a core of 155.52 x 77.76 um.
+
 | Target | Specification | Measured (r09) |
 |---|---|---|
 | Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +15.8 ps at SS |
