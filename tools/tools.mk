@@ -148,3 +148,9 @@ $(FLOW_OUT)/place_ir.rpt: $(RESULTS)/3_place.odb flow/report_ir.tcl flow/pdn.tcl
 check-tools:
 	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR) $(OPENROAD); do \
 	  command -v $$tool > /dev/null || { echo "required tool $$tool is not installed"; exit 1; }; done
+
+# Hand-off views, each in a session of its own. The abstract closes M1 to M7 except within 1 um of the edge,
+# where the core's router reaches the pins, and keeps the M8 and M9 straps as drawn, so that the core's grid can
+# pass between them.
+VIEW_ABSTRACT = ABSTRACT_OPTIONS="-edge_detail 1" $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_abstract.tcl
+VIEW_TIMING = $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_views.tcl
