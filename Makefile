@@ -170,7 +170,7 @@ $(VIEWS_DIR)/acc_slice.lef: $(RESULTS)/6_final.odb flow/write_abstract.tcl
 	ODB=$< LEF=$@ $(VIEW_ABSTRACT) > $(VIEWS_DIR)/abstract.log 2>&1 || (tail $(VIEWS_DIR)/abstract.log; exit 1)
 
 # The models are written without the SDC's driving cells. The model writer counts the clock port's driver into
-# every arc, which would hide about 25 ps of hold at the core, and the core brings drivers of its own.
+# every arc (about 25 ps on this kit), which would hide hold misses at the core, and the core brings its own drivers.
 $(VIEWS_DIR)/timing_model.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v -E '^\s*set_driving_cell' $< > $@
@@ -187,20 +187,21 @@ $(VIEWS_DIR)/acc_slice_%.lib $(VIEWS_DIR)/port_timing_%.rpt: $(RESULTS)/6_final.
 
 # Views against the RTL's ports, the die and the routed timing
 CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl rtl/acc_slice.sv --def $(FLOW_OUT)/final.def \
-	--clock-report $(FLOW_OUT)/clock.rpt --allow signoff/acc_slice.toml
+	--clock-report $(FLOW_OUT)/clock.rpt --route-timing $(FLOW_OUT)/route_timing.rpt --allow signoff/acc_slice.toml
 VIEW_ARGUMENTS = --lef $(VIEWS_DIR)/acc_slice.lef --netlist $(VIEWS_DIR)/acc_slice.v --spef $(VIEWS_DIR)/acc_slice.spef \
 	--gds $(VIEWS_DIR)/acc_slice.gds
 TIMING_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEWS_DIR)/acc_slice_$(corner).lib \
 	$(VIEWS_DIR)/port_timing_$(corner).rpt)
 
 $(VIEWS_DIR)/check.log: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py rtl/acc_slice.sv $(FLOW_OUT)/final.def \
-		$(FLOW_OUT)/clock.rpt signoff/acc_slice.toml
+		$(FLOW_OUT)/clock.rpt $(FLOW_OUT)/route_timing.rpt signoff/acc_slice.toml
 	$(CHECK_VIEWS) $(VIEW_ARGUMENTS) $(TIMING_ARGUMENTS) > $@.part 2>&1 || (cat $@.part; exit 1)
 	mv $@.part $@
 	cat $@
 
 # The check must fail on an abstract without scan_out[7] and on the slow model handed off as the fast one
-test-views-check: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py
+test-views-check: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py $(FLOW_OUT)/final.def $(FLOW_OUT)/clock.rpt \
+		$(FLOW_OUT)/route_timing.rpt
 	@mkdir -p $(VIEWS_DIR)/bad
 	@sed '/^  PIN scan_out\[7\]$$/,/^  END scan_out\[7\]$$/d' $(VIEWS_DIR)/acc_slice.lef > $(VIEWS_DIR)/bad/no_scan_out.lef
 	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS:$(VIEWS_DIR)/acc_slice.lef=$(VIEWS_DIR)/bad/no_scan_out.lef) $(TIMING_ARGUMENTS) \
