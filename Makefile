@@ -139,7 +139,7 @@ signoff: route-views
 own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
 	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
-	$(MAKE) --no-print-directory test-floorplan-check test-clock-check
+	$(MAKE) --no-print-directory test-floorplan-check test-clock-check views test-views-check
 
 # ---------------------------------------------------------------------------------------------------------------
 # Hand-off views for chip integration

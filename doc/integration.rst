@@ -8,9 +8,24 @@ These notes cover what the core and the chip need to place, connect, time and te
 Views
 -----
 
-``make route-views`` builds the routed layout, and the hand-off views are built from it into ``build/``. No view is
-committed. The SRAMs are ``fakeregfile_128x64`` abstracts of the kit, which have no layout, so the GDS holds empty
-cells of that name that the chip's own SRAM layout must fill.
+``make views`` builds the hand-off views from the routed layout into ``build/views/``, and no view is committed:
+
+=============================  ==============================================================================
+View                           Contents
+=============================  ==============================================================================
+``acc_slice.gds``              the layout, with empty ``fakeregfile_128x64`` cells, since the kit's SRAM
+                               abstract has no layout and the chip's own SRAM layout must fill them
+``acc_slice.lef``              the abstract: 159.84 x 79.92 um, 417 signal pins and VDD and VSS on M9, M1 to M7
+                               blocked except within 1 um of the edge, the M8 and M9 straps as drawn
+``acc_slice_{ss,tt,ff}.lib``   timing models at each corner, each written with that corner alone
+``acc_slice.v``                the routed netlist with the scan chains
+``acc_slice.spef``             the extraction (the kit has one set of rules for every corner)
+``acc_slice.{func,shift}.sdc`` the constraints of each mode
+=============================  ==============================================================================
+
+The timing models leave the 5% derate out of their clock-to-output arcs (their setup and hold arcs include it), so
+at the core the outputs are about 5% optimistic for setup and for hold. The models' area is the cell area
+(7,336 um2), not the footprint, and ``clk`` is a signal pin in the LEF.
 
 Pins and edges
 --------------
