@@ -7,7 +7,7 @@ SIMULATOR := poppy
 OPENROAD := openroad
 
 # Synthesis
-$(SYNTH_DIR)/acc_slice.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+$(SYNTH_DIR)/acc_slice.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=acc_slice SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
@@ -26,23 +26,23 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/acc_slice.v $(SDC_FUNC)
 	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
 	$(ORFS) do-place
 
 # Clock tree, routing and the final views. Each stage restarts only when its input database or hooks change.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS) do-grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINISH_SCRIPTS)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha256
 	$(ORFS) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
