@@ -41,6 +41,22 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 all: place-views
 
+# Content stamps. A stage depends on the stamp of its source files, which is rewritten only when their content
+# changes, so a file that is touched but not changed restarts nothing.
+STAMPS := $(BUILD)/stamps
+STAMP_SOURCES_synth = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+STAMP_SOURCES_floorplan = $(FLOORPLAN_SCRIPTS) flow/config.mk flow/cells.mk
+STAMP_SOURCES_place = $(PLACE_SCRIPTS)
+STAMP_SOURCES_cts = $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+STAMP_SOURCES_route = $(ROUTE_SCRIPTS)
+STAMP_SOURCES_finish = $(FINISH_SCRIPTS)
+
+.PHONY: FORCE
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAMP_SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/tools.mk
 
 synth: $(SYNTH_DIR)/acc_slice.v
