@@ -13,4 +13,5 @@ r02  before bc6a49d  routed     not timed  not timed  not timed  0         474  
 r07  bc6a49d         GDS        +20.5      0          +4.3       0         0        5,128        r02_clock_tree_and_routing.rst
 r08  2ff08d1         sign-off   +11.3      0          +4.0       0         0        5,127        r08_first_signoff.rst
 r09  240237a         sign-off   +15.8      0          +2.9       0         0        5,135        r09_signoff_pass.rst
+r10  259fd62         sign-off   +15.8      0          +2.9       0         0        5,135        r10_clean_signoff.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -32,9 +32,12 @@ outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 
 | Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% |
 | RVT after the Vt recovery ECO | at least 35%, timing met | not done yet |
 
-The Vt recovery ECO and its sign-off configuration do not exist yet, and the hand-off views are not built by the
-release flow yet. Until a `make signoff` from a clean checkout has passed, the figures above come from the working
-build of that commit. Open items, when there are any, stand in `signoff/pending` and `tb/pending`.
+`make signoff` from a clean checkout of commit `259fd62` rebuilt everything to GDS in 13 minutes, gave
+`SIGNOFF PASS acc_slice: 28 passed` (the lock check was not applicable there, because that checkout had no locked
+copy beside it; it passes in the project's own tree, run r09), and every own check passed: scan shift, four-state
+reset, Vt mix, floorplan and scan targets, clock insertion and skew, and the hand-off views. The closed design is
+therefore signed off. The Vt recovery ECO and its own sign-off configuration are not started. No item is open, so
+`signoff/pending` and `tb/pending` do not exist.
 
 ## Documents
 
