@@ -1,7 +1,7 @@
 # Accumulator memory slice: limits from the specification
 kind = "block"
 kit = "asap7"
-# ceiling: twice the planned 50,000 instances
+# ceiling: twice the first estimate of 50,000 placed instances
 cells = 100000
 
 # Clock: 850 MHz in functional mode, 100 MHz scan shift
@@ -85,3 +85,8 @@ max = 0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+# Outline at RTL freeze: 159.84 x 79.92 um die for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12774.5
