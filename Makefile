@@ -19,7 +19,7 @@ SDC_SHIFT := constraints/shift.sdc
 
 FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl
+CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
 ROUTE_SCRIPTS := flow/route.tcl
 FINISH_SCRIPTS := flow/final_report.tcl
 

@@ -170,6 +170,20 @@ from the ``arr_stall`` path. With about 90 ps of clock to output and 50 ps of ou
 the ``arr_stall`` register must stay under about 215 ps, and the mean insertion under about 270 ps. Minimum delays are
 zero everywhere, so at the fast corner every array input needs about 145 ps of hold delay.
 
+The constraints hold two timing exceptions, both case analyses on ``scan_en``, and sign-off counts these two:
+
+=========  =====================================  =========================================================================
+Mode       Exception                              Reason
+=========  =====================================  =========================================================================
+func       ``set_case_analysis 0 [get_ports       In functional operation the scan enable is held low, so the scan inputs
+           scan_en]``                             of the flops and the scan output gates carry no functional path.
+shift      ``set_case_analysis 1 [get_ports       While the chains shift the enable is held high, so only the scan links
+           scan_en]``                             and the clock gates' test enables are timed, at 100 MHz.
+=========  =====================================  =========================================================================
+
+The layout flow leaves ``scan_en`` free instead (``FLOW_SCAN_EN_FREE``), so that hold repair also sees the scan links.
+There are no false paths, multicycle paths or path delay overrides.
+
 Clock
 -----
 
@@ -218,8 +232,13 @@ from 4.7 mW. No extra macro power is entered, since sign-off would add it to the
 Test and Vt
 -----------
 
-Eight mux-D scan chains of balanced length are stitched by location after global placement. ASAP7 scan flops have only
-QN, so the chains invert, and none has an asynchronous reset, which is why the design uses synchronous reset only.
+Eight mux-D scan chains of balanced length are stitched by location after global placement, and reordered once the
+clock tree is built. The reorder groups the flops by the clock gate that clocks them (108 gates, plus 280 flops on the
+free clock), visits the groups from the latest mean clock arrival to the earliest, and walks each group in rows. A link
+then joins two flops under one gate, whose clocks share the gate's branch, except at the 108 steps between groups, and
+each of those steps goes to an earlier clock. Links between gates had needed hold delay for the derated, unshared part
+of their clock paths. ASAP7 scan flops have only QN, so the chains invert, and none has an asynchronous reset, which is
+why the design uses synchronous reset only.
 Clock gates take ``scan_en`` on their test enable. The closed design uses LVT as its base, with SLVT on at most 28% of
 cells. The Vt recovery ECO then swaps cells to RVT by slack until RVT is at least 35% of cells.
 

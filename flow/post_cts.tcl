@@ -122,6 +122,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+# Scan chains in clock gate order, then buffers where a link between gates runs long
+source $::env(SCAN_ORDER_TCL)
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
