@@ -154,3 +154,9 @@ check-tools:
 # pass between them.
 VIEW_ABSTRACT = ABSTRACT_OPTIONS="-edge_detail 1" $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_abstract.tcl
 VIEW_TIMING = $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_views.tcl
+
+# Vt recovery sessions, and the flow's final report and GDS on the ECO database
+ECO_SESSION = $(LAYOUT) -threads $(THREADS) -exit -no_init
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
