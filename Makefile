@@ -141,6 +141,9 @@ ci: check-tools signoff-function model-check model-check-bad ci-flow
 include tools/checks.mk
 include scripts/checks.mk
 
+# Vt recovery ECO
+include eco/eco.mk
+
 # Whole sign-off on the routed layout, then the own checks that sign-off does not make. Every step runs, and the target
 # fails if any of them failed.
 .PHONY: signoff own-checks

@@ -1,0 +1,165 @@
+# Vt recovery: LVT and SLVT cells to RVT where the slow corner's setup slack allows it
+#
+# One corner is loaded, as sign-off times them. A swap keeps the footprint, so nothing moves and no wire changes.
+# We walk the candidates from the most slack to the least, swap each one, and keep the swap only if the worst path
+# through the cell still has ECO_SETUP_MARGIN and its output slew stays under ECO_SLEW_LIMIT. Swaps that slow other
+# paths are then taken back. The fast corner's sessions check that hold has not suffered. The clock tree's cells,
+# the clock gates and the registers keep their Vt.
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set margin $::env(ECO_SETUP_MARGIN)
+set slew_limit $::env(ECO_SLEW_LIMIT)
+
+# Clock network: every cell from clk down to the register clock pins
+set clock_cells {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq "" || [dict exists $clock_cells [$inst getName]]} {
+      continue
+    }
+    if {!([string match ICG* $master] || [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+      continue
+    }
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "Clock network: [dict size $clock_cells] cells kept"
+
+# Candidates with their output pin and present slack
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [dict exists $clock_cells [$inst getName]]} {
+    continue
+  }
+  if {[get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_R]
+  if {$twin eq "NULL" || [get_lib_cells -quiet */${base}_ASAP7_75t_R] eq ""} {
+    continue
+  }
+  set pin [output_pin $inst]
+  if {$pin eq ""} {
+    continue
+  }
+  lappend candidates [list $inst $master $twin $pin [get_property $pin slack_max]]
+}
+set candidates [lsort -real -decreasing -index 4 $candidates]
+puts "Candidates: [llength $candidates]"
+
+# Swap, time, keep or take back. An RVT cell drives less, so its output slew is held below ECO_SLEW_LIMIT too.
+set closed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+puts [format "Closed design: setup WNS %.1f ps" $closed_wns]
+set swaps {}
+set kept 0
+set refused 0
+foreach candidate $candidates {
+  lassign $candidate inst master twin pin
+  if {[get_property $pin slack_max] < $margin} {
+    incr refused
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */[$twin getName]]
+  if {[get_property $pin slack_max] < $margin || [get_property $pin slew_max] > $slew_limit} {
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+    incr refused
+    continue
+  }
+  dict set swaps [$inst getName] [list $master [$twin getName]]
+  incr kept
+  if {($kept + $refused) % 2000 == 0} {
+    puts "  [expr {$kept + $refused}] candidates tried, $kept swapped"
+  }
+}
+
+# A swap can also slow a path that it is not on: through the input capacitance of a side load, or through the slew
+# of a side input, since the analysis carries the worst input slew of a cell to its output. Paths below the margin,
+# or below the closed design's worst slack where that is less, lose the swaps of every cell that shares a net with
+# one of their cells. The closed design's own worst paths may lose ECO_WNS_LOSS that way.
+set floor [expr {min($margin, $closed_wns - $::env(ECO_WNS_LOSS))}]
+set rounds 0
+while {[sta::worst_slack_cmd max] * 1e12 < $floor && $rounds < 20} {
+  set reverted 0
+  foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set names [dict keys $cells]
+    foreach cell [dict keys $cells] {
+      foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $cell]]] {
+        foreach other [get_pins -quiet -of_objects $net] {
+          if {![get_property $other is_port]} {
+            lappend names [get_full_name [get_cells -of_objects $other]]
+          }
+        }
+      }
+    }
+    foreach name [lsort -unique $names] {
+      if {[dict exists $swaps $name]} {
+        replace_cell [get_cells $name] [get_lib_cells */[lindex [dict get $swaps $name] 0]]
+        dict unset swaps $name
+        incr reverted
+      }
+    }
+  }
+  incr rounds
+  puts "Setup round $rounds: $reverted swaps taken back"
+  if {$reverted == 0} {
+    break
+  }
+}
+
+set report [open $::env(SWAPS) w]
+dict for {name masters} $swaps {
+  puts $report "$name [join $masters " "]"
+}
+close $report
+
+puts [format "Swapped %d of %d candidates, %d refused, %d taken back" [dict size $swaps] [llength $candidates] $refused \
+  [expr {$kept - [dict size $swaps]}]]
+puts [format "Setup WNS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+report_check_types -max_slew -max_capacitance -violators
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::worst_slack_cmd max] * 1e12 < $floor} {
+  error "Vt swap: limits not met after the swap"
+}
