@@ -144,6 +144,9 @@ include scripts/checks.mk
 # Vt recovery ECO
 include eco/eco.mk
 
+# Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
+include scripts/profile.mk
+
 # Whole sign-off on the routed layout, then the own checks that sign-off does not make. Every step runs, and the target
 # fails if any of them failed.
 .PHONY: signoff own-checks
