@@ -129,13 +129,16 @@ ci-flow: place-views flow-checks check-floorplan test-floorplan-check equivalenc
 # Reference model against the arithmetic vectors
 include tests/tests.mk
 
+# Assertions from random starts, and each one on a planted fault
+include tests/assertions.mk
+
 # Sign-off's function checks on the RTL and the testbench
 .PHONY: signoff-function ci
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 # The README's test command
-ci: check-tools signoff-function model-check model-check-bad ci-flow
+ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow
 
 # Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
 include tools/checks.mk

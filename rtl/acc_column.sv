@@ -220,9 +220,17 @@ module acc_column (
   assign w_word = r_word;
 
   // Select check
+  // The check starts after the first reset, because a run from a random start holds drawn values in rst
+  // and the registers until then. reset_seen is a bit, so such a start leaves it at 0, and synthesis drops
+  // it as unread.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst && x1_valid) begin
-      assert (x1_select != 4'd0 && (x1_select & (x1_select - 4'd1)) == 4'd0);
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (!rst && reset_seen && x1_valid) begin
+      a_one_hot_select : assert (x1_select != 4'd0 && (x1_select & (x1_select - 4'd1)) == 4'd0);
     end
   end
 

@@ -153,8 +153,14 @@ module acc_drain_port #(
   end
 
   // Protocol checks
+  // From the first cycle after a reset, as in acc_column
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (!rst && reset_seen) begin
       a_issue_with_credit : assert (!row_issue || row_credit);
       a_no_overflow : assert (!push || queued < COUNT_BITS'(SLOTS));
       a_credit_bound : assert (free_entries <= COUNT_BITS'(DEPTH));
