@@ -48,39 +48,41 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha256
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Timing of the routed design at both corners, in each mode, on the final extraction
-ROUTE_TIMING = ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	$(LAYOUT) -threads $(THREADS) -exit -no_init flow/report_routed_timing.tcl
+# Timing of a routed design at both corners, in each mode, on its final extraction, and its clock measured at
+# every corner and mode, one session each. $(1) output folder, $(2) database, $(3) DEF, $(4) SPEF.
+CHECK_CLOCK = LEFS="$(LEFS)" $(LAYOUT) -threads $(THREADS) -exit -no_init scripts/check_clock.tcl
 
-$(FLOW_OUT)/route_timing.rpt: $(RESULTS)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/report_routed_timing.tcl
-	MODE=func SDC=$(SDC_FUNC) REPORT=$(FLOW_OUT)/route_timing.func $(ROUTE_TIMING) > $(FLOW_OUT)/route_timing.func.log 2>&1 \
-	  || (tail -30 $(FLOW_OUT)/route_timing.func.log; exit 1)
-	MODE=shift SDC=$(SDC_SHIFT) REPORT=$(FLOW_OUT)/route_timing.shift $(ROUTE_TIMING) > $(FLOW_OUT)/route_timing.shift.log 2>&1 \
-	  || (tail -30 $(FLOW_OUT)/route_timing.shift.log; exit 1)
-	cat $(FLOW_OUT)/route_timing.func $(FLOW_OUT)/route_timing.shift > $@
-	cat $@
+define routed_reports
+$(1)/route_timing.rpt: $(2) $(4) $$(SDC_FUNC) $$(SDC_SHIFT) flow/report_routed_timing.tcl
+	for mode in func shift; do \
+	  case $$$$mode in func) sdc=$$(SDC_FUNC);; shift) sdc=$$(SDC_SHIFT);; esac; \
+	  ODB=$(2) SPEF=$(4) SLOW_LIBS="$$(SLOW_LIBS)" FAST_LIBS="$$(FAST_LIBS)" MODE=$$$$mode SDC=$$$$sdc \
+	    REPORT=$(1)/route_timing.$$$$mode $$(LAYOUT) -threads $$(THREADS) -exit -no_init flow/report_routed_timing.tcl \
+	    > $(1)/route_timing.$$$$mode.log 2>&1 || { tail -30 $(1)/route_timing.$$$$mode.log; exit 1; }; \
+	done
+	cat $(1)/route_timing.func $(1)/route_timing.shift > $$@
+	cat $$@
 
-# Clock measurement at every corner and mode, one session each
-CHECK_CLOCK = DEF=$(FLOW_OUT)/final.def LEFS="$(LEFS)" SPEF=$(FLOW_OUT)/final.spef \
-	$(LAYOUT) -threads $(THREADS) -exit -no_init scripts/check_clock.tcl
-
-$(FLOW_OUT)/clock.rpt: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/check_clock.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	rm -f $@.log
+$(1)/clock.rpt: $(3) $(4) scripts/check_clock.tcl $$(SDC_FUNC) $$(SDC_SHIFT)
+	rm -f $$@.log
 	for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  case $$$$corner in slow) libs="$$(SLOW_LIBS)";; typical) libs="$$(TYPICAL_LIBS)";; fast) libs="$$(FAST_LIBS)";; esac; \
 	  for mode in func shift; do \
-	    case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; esac; \
-	    LIBS="$$libs" CORNER=$$corner MODE=$$mode SDC=$$sdc $(CHECK_CLOCK) >> $@.log 2>&1 \
-	      || { grep -E "^(Clock|FAIL)|rror" $@.log; exit 1; }; \
+	    case $$$$mode in func) sdc=$$(SDC_FUNC);; shift) sdc=$$(SDC_SHIFT);; esac; \
+	    DEF=$(3) SPEF=$(4) LIBS="$$$$libs" CORNER=$$$$corner MODE=$$$$mode SDC=$$$$sdc $$(CHECK_CLOCK) >> $$@.log 2>&1 \
+	      || { grep -E "^(Clock|FAIL)|rror" $$@.log; exit 1; }; \
 	  done; \
 	done
-	grep -E "^Clock" $@.log > $@
-	cat $@
+	grep -E "^Clock" $$@.log > $$@
+	cat $$@
+endef
+
+$(eval $(call routed_reports,$(FLOW_OUT),$(RESULTS)/6_final.odb,$(FLOW_OUT)/final.def,$(FLOW_OUT)/final.spef))
 
 # The clock check must fail on a clock-path slew limit that the routed tree exceeds
 test-clock-check: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef scripts/check_clock.tcl
-	@LIBS="$(TYPICAL_LIBS)" CORNER=typical MODE=func SDC=$(SDC_FUNC) LIMITS=tests/cases/clock/tight_slew.sdc \
-	  $(CHECK_CLOCK) > $(FLOW_OUT)/clock_negative.log 2>&1; \
+	@DEF=$(FLOW_OUT)/final.def SPEF=$(FLOW_OUT)/final.spef LIBS="$(TYPICAL_LIBS)" CORNER=typical MODE=func SDC=$(SDC_FUNC) \
+	  LIMITS=tests/cases/clock/tight_slew.sdc $(CHECK_CLOCK) > $(FLOW_OUT)/clock_negative.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL clock slew" $(FLOW_OUT)/clock_negative.log; then \
 	  echo "clock check: tight slew limit caught"; else echo "clock check: tight slew limit missed"; exit 1; fi
