@@ -150,15 +150,19 @@ include eco/eco.mk
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 
-# Whole sign-off on the routed layout, then the own checks that sign-off does not make. Every step runs, and the target
-# fails if any of them failed.
+# Whole sign-off on the closed design and on its Vt recovery ECO, each followed by the own checks that sign-off does
+# not make. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff own-checks
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
-signoff: route-views
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/acc_slice_eco
+
+signoff: route-views eco
 	status=0; \
 	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/acc_slice_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 own-checks: route-views
@@ -171,18 +175,36 @@ own-checks: route-views
 
 .PHONY: views test-views-check
 
-VIEWS_DIR := $(BUILD)/views
+# Layout the views are taken from, the routed design by default. Another layout, such as an ECO in a build folder
+# of its own, is named on the command line together with its own VIEWS_DIR.
+VIEW_ODB ?= $(RESULTS)/6_final.odb
+VIEW_DEF ?= $(FLOW_OUT)/final.def
+VIEW_NETLIST ?= $(FLOW_OUT)/final.v
+VIEW_SPEF ?= $(FLOW_OUT)/final.spef
+VIEW_GDS ?= $(FLOW_OUT)/final.gds
+VIEW_ROUTE_TIMING ?= $(FLOW_OUT)/route_timing.rpt
+VIEW_CLOCK_REPORT ?= $(FLOW_OUT)/clock.rpt
+VIEWS_DIR ?= $(BUILD)/views
+
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SLOW_LIBS)
 VIEW_LIBS_tt = $(TYPICAL_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/acc_slice,.gds .lef .v .spef .func.sdc .shift.sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acc_slice_$(corner).lib)
-PORT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).rpt)
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acc_slice_$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/acc_slice,.gds .lef .v .spef .func.sdc .shift.sdc) $(VIEW_MODELS)
+PORT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).rpt)
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/check.log
 
-$(VIEWS_DIR)/acc_slice.gds $(VIEWS_DIR)/acc_slice.v $(VIEWS_DIR)/acc_slice.spef: $(VIEWS_DIR)/acc_slice.%: $(FLOW_OUT)/final.%
+$(VIEWS_DIR)/acc_slice.gds: $(VIEW_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/acc_slice.v: $(VIEW_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/acc_slice.spef: $(VIEW_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -190,7 +212,7 @@ $(VIEWS_DIR)/acc_slice.%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/acc_slice.lef: $(RESULTS)/6_final.odb flow/write_abstract.tcl
+$(VIEWS_DIR)/acc_slice.lef: $(VIEW_ODB) flow/write_abstract.tcl
 	@mkdir -p $(@D)
 	ODB=$< LEF=$@ $(VIEW_ABSTRACT) > $(VIEWS_DIR)/abstract.log 2>&1 || (tail $(VIEWS_DIR)/abstract.log; exit 1)
 
@@ -203,30 +225,39 @@ $(VIEWS_DIR)/timing_model.sdc: $(SDC_FUNC)
 
 # One corner a session, because with several loaded every model gets the slow clock-to-output. scan_en is left
 # free, as in the flow, so that the scan ports get arcs too.
-$(VIEWS_DIR)/acc_slice_%.lib $(VIEWS_DIR)/port_timing_%.rpt: $(RESULTS)/6_final.odb $(FLOW_OUT)/final.spef \
+$(VIEWS_DIR)/acc_slice_%.raw.lib $(VIEWS_DIR)/port_timing_%.rpt: $(VIEW_ODB) $(VIEW_SPEF) \
 		$(VIEWS_DIR)/timing_model.sdc flow/write_views.tcl
-	LIBS="$(VIEW_LIBS_$*)" ODB=$(RESULTS)/6_final.odb SPEF=$(FLOW_OUT)/final.spef SDC=$(VIEWS_DIR)/timing_model.sdc \
-	  FLOW_SCAN_EN_FREE=1 LIBRARY=acc_slice_$* LIBERTY=$(VIEWS_DIR)/acc_slice_$*.lib \
+	LIBS="$(VIEW_LIBS_$*)" ODB=$(VIEW_ODB) SPEF=$(VIEW_SPEF) SDC=$(VIEWS_DIR)/timing_model.sdc \
+	  FLOW_SCAN_EN_FREE=1 LIBRARY=acc_slice_$* RAW_LIBERTY=$(VIEWS_DIR)/acc_slice_$*.raw.lib \
 	  PORT_TIMING=$(VIEWS_DIR)/port_timing_$*.rpt $(VIEW_TIMING) > $(VIEWS_DIR)/timing_$*.log 2>&1 \
 	  || (tail -30 $(VIEWS_DIR)/timing_$*.log; exit 1)
 
-# Views against the RTL's ports, the die and the routed timing
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl rtl/acc_slice.sv --def $(FLOW_OUT)/final.def \
-	--clock-report $(FLOW_OUT)/clock.rpt --route-timing $(FLOW_OUT)/route_timing.rpt --allow signoff/acc_slice.toml
+# The model writer leaves the derates out of its delays (clock to output, scan_en to scan_out and the clock tree),
+# though not out of its checks, so each delay table is scaled by the derate that the same session measured on its
+# path. At every corner the late arcs carry the late derate and the early arcs (those with an sdf_cond) the early
+# one, so the top must not derate this cell again.
+$(VIEW_MODELS): $(VIEWS_DIR)/acc_slice_%.lib: $(VIEWS_DIR)/acc_slice_%.raw.lib $(VIEWS_DIR)/port_timing_%.rpt \
+		scripts/derate_model.py
+	$(PYTHON) scripts/derate_model.py $< $(VIEWS_DIR)/port_timing_$*.rpt $@
+
+# Views against the RTL's ports, the die and the routed timing, with a table of chosen arcs for each corner
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --rtl rtl/acc_slice.sv --def $(VIEW_DEF) \
+	--clock-report $(VIEW_CLOCK_REPORT) --route-timing $(VIEW_ROUTE_TIMING) --allow signoff/acc_slice.toml
 VIEW_ARGUMENTS = --lef $(VIEWS_DIR)/acc_slice.lef --netlist $(VIEWS_DIR)/acc_slice.v --spef $(VIEWS_DIR)/acc_slice.spef \
 	--gds $(VIEWS_DIR)/acc_slice.gds
 TIMING_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEWS_DIR)/acc_slice_$(corner).lib \
 	$(VIEWS_DIR)/port_timing_$(corner).rpt)
 
-$(VIEWS_DIR)/check.log: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py rtl/acc_slice.sv $(FLOW_OUT)/final.def \
-		$(FLOW_OUT)/clock.rpt $(FLOW_OUT)/route_timing.rpt signoff/acc_slice.toml
-	$(CHECK_VIEWS) $(VIEW_ARGUMENTS) $(TIMING_ARGUMENTS) > $@.part 2>&1 || (cat $@.part; exit 1)
+$(VIEWS_DIR)/check.log: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py rtl/acc_slice.sv $(VIEW_DEF) \
+		$(VIEW_CLOCK_REPORT) $(VIEW_ROUTE_TIMING) signoff/acc_slice.toml
+	$(CHECK_VIEWS) $(VIEW_ARGUMENTS) $(TIMING_ARGUMENTS) --tables $(VIEWS_DIR) > $@.part 2>&1 || (cat $@.part; exit 1)
 	mv $@.part $@
 	cat $@
 
-# The check must fail on an abstract without scan_out[7] and on the slow model handed off as the fast one
-test-views-check: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py $(FLOW_OUT)/final.def $(FLOW_OUT)/clock.rpt \
-		$(FLOW_OUT)/route_timing.rpt
+# The check must fail on an abstract without scan_out[7], on the slow model handed off as the fast one and on the
+# slow model as the model writer left it, without the derate on its delays
+test-views-check: $(VIEW_FILES) $(PORT_TIMING) $(VIEWS_DIR)/acc_slice_ss.raw.lib scripts/check_views.py $(VIEW_DEF) \
+		$(VIEW_CLOCK_REPORT) $(VIEW_ROUTE_TIMING)
 	@mkdir -p $(VIEWS_DIR)/bad
 	@sed '/^  PIN scan_out\[7\]$$/,/^  END scan_out\[7\]$$/d' $(VIEWS_DIR)/acc_slice.lef > $(VIEWS_DIR)/bad/no_scan_out.lef
 	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS:$(VIEWS_DIR)/acc_slice.lef=$(VIEWS_DIR)/bad/no_scan_out.lef) $(TIMING_ARGUMENTS) \
@@ -241,3 +272,9 @@ test-views-check: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py $(FLOW_OUT
 	if [ $$status -eq 1 ] && grep -q "^FAIL ff clock to output arr_stall" $(VIEWS_DIR)/bad/slow_as_fast.log; then \
 	  echo "views check: slow model as the fast one caught"; \
 	else cat $(VIEWS_DIR)/bad/slow_as_fast.log; echo "views check: slow model as the fast one missed"; exit 1; fi
+	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS) --timing ss $(VIEWS_DIR)/acc_slice_ss.raw.lib $(VIEWS_DIR)/port_timing_ss.rpt \
+	  > $(VIEWS_DIR)/bad/underated.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL ss clock to output arr_stall: late rise" $(VIEWS_DIR)/bad/underated.log; then \
+	  echo "views check: model without the derate caught"; \
+	else cat $(VIEWS_DIR)/bad/underated.log; echo "views check: model without the derate missed"; exit 1; fi

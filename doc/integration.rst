@@ -23,8 +23,13 @@ View                           Contents
 ``acc_slice.{func,shift}.sdc`` the constraints of each mode
 =============================  ==============================================================================
 
-The timing models leave the 5% derate out of their clock-to-output arcs (their setup and hold arcs include it), so
-at the core the outputs are about 5% optimistic for setup and for hold. The models' area is the cell area
+Every timing model carries the block's on-chip-variation derates at its corner, as the block's own analysis applies
+them. The delay arcs for late arrival carry 1.05, the arcs for early arrival (those with an ``sdf_cond``) carry 0.95,
+and the setup and hold arcs are the derated checks. The core must leave the slice out of its own cell derate
+(``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_lib_cells */acc_slice]``) and add its own clock
+uncertainty, which the models leave out. The model writer applies the derates to checks only, so the models are
+written without them on the delay arcs and then scaled by the ratio measured for each arc in the same session;
+``make views`` checks each model's port arcs against the block's own timing at that corner (2% or 2 ps). The models' area is the cell area
 (7,336 um2), not the footprint, and ``clk`` is a signal pin in the LEF.
 
 Pins and edges

@@ -74,3 +74,22 @@ $(ECO_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 $(ECO_DIR)/routed.png: $(ECO_DIR)/final.def flow/picture.tcl
 	DEF=$< LEFS="$(LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl \
 	  > $(ECO_DIR)/picture.log 2>&1 || (tail $(ECO_DIR)/picture.log; exit 1)
+
+# Timing and clock reports of the ECO database, as for the closed design
+$(eval $(call routed_reports,$(ECO_DIR),$(ECO_RESULTS)/6_final.odb,$(ECO_DIR)/final.def,$(ECO_DIR)/final.spef))
+
+# Hand-off views from the ECO database, and the own checks on it with the RVT floor of 35%
+ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DEF=$(ECO_DIR)/final.def \
+	VIEW_NETLIST=$(ECO_DIR)/final.v VIEW_SPEF=$(ECO_DIR)/final.spef VIEW_GDS=$(ECO_DIR)/final.gds \
+	VIEW_ROUTE_TIMING=$(ECO_DIR)/route_timing.rpt VIEW_CLOCK_REPORT=$(ECO_DIR)/clock.rpt
+
+.PHONY: eco-views eco-checks
+
+eco-views: eco $(ECO_DIR)/route_timing.rpt $(ECO_DIR)/clock.rpt
+	$(MAKE) --no-print-directory views test-views-check $(ECO_VIEWS)
+
+eco-checks: eco
+	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/final.v \
+	  CHECKS_DIR=$(ECO_DIR)/checks VT_RVT_FLOOR=35
+	$(CHECK_FLOORPLAN) --def $(ECO_DIR)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+	$(MAKE) --no-print-directory eco-views

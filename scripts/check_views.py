@@ -14,16 +14,19 @@ CLOCK = "clk"
 CORNER_ORDER = ["ss", "tt", "ff"]
 CLOCK_REPORT_CORNER = {"ss": "slow", "tt": "typical", "ff": "fast"}
 
-# The model leaves the derates out of its output arcs (5% at this block), and the routed setup and hold include the
-# clock uncertainty (35 and 8 ps), which a model never carries. Both stay well inside these bounds, while a model
-# of another corner misses them by a factor.
-OUTPUT_TOLERANCE = (0.10, 15.0)
-CHECK_TOLERANCE = (0.10, 40.0)
+# A model arc may differ from the block's own timing by 2% or 2 ps, whichever is larger. Both carry the derates and
+# neither the clock uncertainty, so what is left is the interpolation in the model's tables. A model without the
+# derate misses by 5%, one of another corner by a factor.
+ARC_TOLERANCE = (0.02, 2.0)
+
+# Arcs listed in each corner's table
+TABLE_OUTPUTS = ["arr_stall", "cmd_ready", "drain_valid", "drain_data[0]"]
+TABLE_INPUTS = ["arr_data[0]"]
 
 # The slow model's minimum period is the period less the routed setup slack between registers
 PERIOD_TOLERANCE = 5.0
 
-# The routed clock report counts the clock port's driver and the late derate, which the model leaves out
+# The routed clock report counts the clock port's driver, which the model leaves out
 CLOCK_TREE_RATIO = (0.80, 1.05)
 
 
@@ -389,21 +392,23 @@ def liberty_pins(cell):
     return pins
 
 
-def arcs(pin, timing_type):
+def arcs(pin, timing_type, related=CLOCK):
     return [timing for timing in pin.children("timing")
-            if timing.value("timing_type", "combinational") == timing_type and timing.value("related_pin") == CLOCK]
+            if timing.value("timing_type", "combinational") == timing_type and timing.value("related_pin") == related]
 
 
 def read_port_timing(path):
-    timing = {"load": {}}
+    timing = {"load": {}, "through_late": {}, "through_early": {}}
     for line in open(path):
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if not words or words[0].startswith("#") or words[0] == "derate":
             continue
         if words[0] == "period":
             timing["period"] = float(words[1])
         elif words[0] == "load":
             timing["load"][words[1]] = float(words[2])
+        elif words[0].startswith("through_"):
+            timing[words[0]][(words[1], words[2])] = (float(words[3]), float(words[4]))
         else:
             timing.setdefault(words[0], {})[words[1]] = (float(words[2]), float(words[3]))
     if "period" not in timing or "clock_to_output_late" not in timing or "setup" not in timing:
@@ -430,12 +435,77 @@ def read_route_timing(path):
     raise ValueError(f"no functional setup slack in {path}")
 
 
-def within(model, routed, tolerance):
-    fraction, floor = tolerance
-    return abs(model - routed) <= fraction * abs(routed) + floor
+def within(model, block):
+    fraction, floor = ARC_TOLERANCE
+    return abs(model - block) <= max(fraction * abs(block), floor)
 
 
-def check_liberty(checker, corner, path, port_timing_path, rtl, unread, routed_clock, clock_to_output):
+def delay_rows(library, pins, timing, group, port, name, found_arcs, figures):
+    late = [arc for arc in found_arcs if "sdf_cond" not in arc.attributes]
+    early = [arc for arc in found_arcs if "sdf_cond" in arc.attributes] or late
+    if not late:
+        return None
+    # The top adds the model pin's own capacitance to the load
+    load = timing["load"][port] + float(pins[port].value("capacitance", 0.0))
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+    rows = []
+    for kind, chosen in (("late", late[0]), ("early", early[0])):
+        if figures.get(kind) is None:
+            continue
+        for edge, table, block in zip(("rise", "fall"), ("cell_rise", "cell_fall"), figures[kind]):
+            rows.append((group, port, f"{name} {kind}", edge, lookup(library, chosen.children(table)[0], point), block))
+    return rows
+
+
+def compare_arcs(library, pins, timing):
+    rows = []
+    missing = []
+    for port, late in sorted(timing["clock_to_output_late"].items()):
+        found = arcs(pins[port], "rising_edge") if port in pins else []
+        compared = delay_rows(library, pins, timing, "clock to output", port, "clock to output", found,
+                              {"late": late, "early": timing["clock_to_output_early"].get(port)})
+        if compared is None:
+            missing.append(("clock to output", port, "no arc"))
+        else:
+            rows.extend(compared)
+
+    for (source, port), late in sorted(timing["through_late"].items()):
+        found = arcs(pins[port], "combinational", source) if port in pins else []
+        compared = delay_rows(library, pins, timing, "combinational", port, f"from {source}", found,
+                              {"late": late, "early": timing["through_early"].get((source, port))})
+        if compared is None:
+            missing.append(("combinational", port, f"no arc from {source}"))
+        else:
+            rows.extend(compared)
+
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    for kind, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
+        for port, block in sorted(timing.get(kind, {}).items()):
+            found = arcs(pins[port], timing_type) if port in pins else []
+            if not found:
+                missing.append(("setup and hold", port, f"no {kind} arc"))
+                continue
+            for edge, table, value in zip(("rise", "fall"), ("rise_constraint", "fall_constraint"), block):
+                model = lookup(library, found[0].children(table)[0], point)
+                rows.append(("setup and hold", port, kind, edge, model, value))
+    return rows, missing
+
+
+def write_table(path, library, corner, rows):
+    order = TABLE_OUTPUTS + TABLE_INPUTS
+    chosen = sorted((row for row in rows if row[1] in order), key=lambda row: order.index(row[1]))
+    fraction, floor = ARC_TOLERANCE
+    with open(path, "w") as table:
+        table.write(f"{library.name()} against the block's own timing at {corner} (ps)\n"
+                    f"Delays at an ideal clock edge and the port's load, checks at ideal slews, both without clock "
+                    f"uncertainty\nTolerance {fraction:.0%} or {floor:g} ps, whichever is larger\n\n")
+        table.write(f"{'Port':<15} {'Arc':<24} {'Edge':<5} {'Model':>8} {'Block':>8} {'Difference':>11}  Within\n")
+        for _, port, arc, edge, model, block in chosen:
+            table.write(f"{port:<15} {arc:<24} {edge:<5} {model:8.2f} {block:8.2f} {model - block:+11.2f}  "
+                        f"{'yes' if within(model, block) else 'no'}\n")
+
+
+def check_liberty(checker, corner, path, port_timing_path, rtl, unread, routed_clock, clock_to_output, tables):
     library = read_liberty(path)
     timing = read_port_timing(port_timing_path)
     cells = {cell.name(): cell for cell in library.children("cell")}
@@ -470,51 +540,26 @@ def check_liberty(checker, corner, path, port_timing_path, rtl, unread, routed_c
                    "; ".join(missing[:8]) or f"{inputs} inputs with setup and hold, {outputs} outputs with clock to "
                    f"output, {len(unread & set(expected))} unread inputs left out")
 
-    # Clock to output from clk at an ideal clock edge and the load of the constraints. A second arc with an
-    # sdf_cond carries the early times.
-    wrong = []
-    for port, routed_late in sorted(timing["clock_to_output_late"].items()):
-        arcs_found = arcs(pins[port], "rising_edge") if port in pins else []
-        late = [arc for arc in arcs_found if "sdf_cond" not in arc.attributes]
-        early = [arc for arc in arcs_found if "sdf_cond" in arc.attributes] or late
-        if not late:
-            wrong.append((port, "no arc"))
-            continue
-        point = {"input_net_transition": 0.0, "total_output_net_capacitance": timing["load"][port]}
-        model = {}
-        for kind, chosen, routed in (("late", late[0], routed_late),
-                                     ("early", early[0], timing["clock_to_output_early"].get(port))):
-            model[kind] = [lookup(library, chosen.children(table)[0], point) for table in ("cell_rise", "cell_fall")]
-            for edge, model_value, routed_value in zip(("rise", "fall"), model[kind], routed or ()):
-                if not within(model_value, routed_value, OUTPUT_TOLERANCE):
-                    wrong.append((port, f"{kind} {edge} {model_value:.1f} ps, routed {routed_value:.1f} ps"))
-        clock_to_output[corner][port] = model["late"][0]
-    for port, detail in wrong:
-        checker.report(f"{corner} clock to output {port}", False, detail)
-    if not wrong:
-        stall = clock_to_output[corner].get("arr_stall")
-        routed = timing["clock_to_output_late"].get("arr_stall", (0.0, 0.0))[0]
-        checker.report(f"{corner} clock to output", True,
-                       f"{len(timing['clock_to_output_late'])} outputs near the routed figures, arr_stall "
-                       f"{stall:.1f} ps rising against {routed:.1f} ps routed")
-
-    wrong = []
-    for kind, timing_type in (("setup", "setup_rising"), ("hold", "hold_rising")):
-        for port, routed in sorted(timing.get(kind, {}).items()):
-            found_arcs = arcs(pins[port], timing_type) if port in pins else []
-            if not found_arcs:
-                wrong.append((port, f"no {kind} arc"))
-                continue
-            point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-            for edge, table, routed_value in zip(("rise", "fall"), ("rise_constraint", "fall_constraint"), routed):
-                model_value = lookup(library, found_arcs[0].children(table)[0], point)
-                if not within(model_value, routed_value, CHECK_TOLERANCE):
-                    wrong.append((port, f"{kind} {edge} {model_value:.1f} ps, routed {routed_value:.1f} ps"))
-    for port, detail in wrong:
-        checker.report(f"{corner} setup and hold {port}", False, detail)
-    if not wrong:
-        checker.report(f"{corner} setup and hold", True,
-                       f"{len(timing.get('setup', {}))} inputs near the routed figures")
+    # Every arc against the block's own timing at this corner. A second arc with an sdf_cond carries the early times.
+    rows, missing = compare_arcs(library, pins, timing)
+    if tables:
+        write_table(f"{tables}/arcs_{corner}.txt", library, corner, rows)
+    for group in ("clock to output", "combinational", "setup and hold"):
+        chosen = [row for row in rows if row[0] == group]
+        wrong = [(port, detail) for kind, port, detail in missing if kind == group]
+        wrong += [(port, f"{arc.removeprefix(group + ' ')} {edge} {model:.1f} ps, block {block:.1f} ps")
+                  for _, port, arc, edge, model, block in chosen if not within(model, block)]
+        for port, detail in wrong:
+            checker.report(f"{corner} {group} {port}", False, detail)
+        if not wrong and chosen:
+            _, port, arc, edge, model, block = max(chosen, key=lambda row: abs(row[4] - row[5]))
+            checker.report(f"{corner} {group}", True,
+                           f"{len(chosen)} arcs of {len({row[1] for row in chosen})} pins match the block, the "
+                           f"furthest {port} {arc.removeprefix(group + ' ')} {edge} ({model:.1f} ps, "
+                           f"block {block:.1f} ps)")
+    for _, port, arc, edge, model, _ in rows:
+        if arc == "clock to output late" and edge == "rise":
+            clock_to_output[corner][port] = model
 
     tree = [arc for arc in pins[CLOCK].children("timing") if arc.value("timing_type") == "max_clock_tree_path"] \
         if CLOCK in pins else []
@@ -571,6 +616,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--timing", nargs=3, action="append", required=True,
                         metavar=("CORNER", "LIBERTY", "PORT_TIMING"), help="corner (ss, tt, ff), model, port timing")
+    parser.add_argument("--tables", help="folder for each corner's table of chosen arcs (arcs_CORNER.txt)")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -596,7 +642,7 @@ def main():
             continue
         clock_to_output[corner] = {}
         checker.run(f"{corner} liberty", check_liberty, checker, corner, liberty, port_timing, rtl, unread,
-                    routed_clock, clock_to_output)
+                    routed_clock, clock_to_output, arguments.tables)
     checker.run("corner order", check_corner_order, checker, clock_to_output)
     print(f"Views check: {checker.failures} failed")
     return 1 if checker.failures else 0
