@@ -65,33 +65,125 @@ dict for {source members} $groups {
 }
 set ranked [lsort -real -decreasing -index 1 $ranked]
 
-# Each group is walked in rows of flops two cell rows high, alternately east and west, starting at the end nearer
-# to where the last group ended.
-set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# The next group is the nearest among those whose mean arrival lies within SCAN_ORDER_WINDOW of the latest one
+# left, so a step between groups never goes to a clock more than that much later.
+proc centroid {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+set window [expr {$::env(SCAN_ORDER_WINDOW)}]
+set left $ranked
+set ranked {}
+set here [list 0 0]
+while {[llength $left]} {
+  set latest [lindex [lindex $left 0] 1]
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $left]} {incr i} {
+    set entry [lindex $left $i]
+    if {[lindex $entry 1] < $latest - $window} {
+      break
+    }
+    lassign [centroid [lindex $entry 2]] x y
+    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  set entry [lindex $left $best]
+  lappend ranked $entry
+  set here [centroid [lindex $entry 2]]
+  set left [lreplace $left $best $best]
+}
+
+# Each group is walked in strips across its longer side, alternately one way and back. A strip is about
+# sqrt(2 A / n) wide for n flops over an area A, which keeps the walk near its shortest, and at least two rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set order {}
-set last_x 0
+set position [list 0 0]
 foreach entry $ranked {
   lassign $entry source mean members
-  set rows {}
-  foreach member $members {
-    dict lappend rows [expr {[lindex $member 2] / $band}] $member
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$width >= $height} {
+    set along 1
+    set across 2
+  } else {
+    set along 2
+    set across 1
   }
-  set keys [lsort -integer [dict keys $rows]]
-  set east [expr {$last_x < ([[$block getDieArea] xMax] / 2)}]
+  set strip [expr {max(2 * $row_height, int(sqrt(2.0 * $width * $height / [llength $members])))}]
+  set strips {}
+  foreach member $members {
+    dict lappend strips [expr {[lindex $member $across] / $strip}] $member
+  }
+  set keys [lsort -integer [dict keys $strips]]
+  if {abs([lindex $position [expr {$across - 1}]] - [lindex [lindex [dict get $strips [lindex $keys end]] 0] $across]) <
+      abs([lindex $position [expr {$across - 1}]] - [lindex [lindex [dict get $strips [lindex $keys 0]] 0] $across])} {
+    set keys [lreverse $keys]
+  }
+  set first [lsort -integer -index $along [dict get $strips [lindex $keys 0]]]
+  set forward [expr {abs([lindex $position [expr {$along - 1}]] - [lindex [lindex $first 0] $along]) <=
+    abs([lindex $position [expr {$along - 1}]] - [lindex [lindex $first end] $along])}]
   foreach key $keys {
-    if {$east} {
-      set row [lsort -integer -index 1 [dict get $rows $key]]
+    if {$forward} {
+      set strip_members [lsort -integer -index $along [dict get $strips $key]]
     } else {
-      set row [lsort -integer -decreasing -index 1 [dict get $rows $key]]
+      set strip_members [lsort -integer -decreasing -index $along [dict get $strips $key]]
     }
-    foreach member $row {
+    foreach member $strip_members {
       lappend order [lindex $member 0]
     }
-    set east [expr {!$east}]
-    set last_x [lindex [lindex $row end] 1]
+    set forward [expr {!$forward}]
+    set position [lrange [lindex $strip_members end] 1 2]
   }
   puts [format "Scan order: %-40s %5d flops, mean clock arrival %.1f ps" $source [llength $members] $mean]
 }
+
+# Length of the links, from each flop back through any buffers to the flop that drives its scan input
+proc link_length {block} {
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [string match SDFH* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$driver ne "NULL" && [string match SDFH* [[$driver getMaster] getName]]} {
+      lassign [$driver getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+  }
+  return $total
+}
+
+set before [link_length $block]
 
 # New links. What fed only an old link (a flop output net, or buffers that placement put on a long link) goes with it.
 proc remove_unloaded {net} {
@@ -161,3 +253,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $gate_input connect [flop_output [lindex $members end]]
   puts "Scan chain $chain: [llength $members] flops in clock order"
 }
+
+set after [link_length $block]
+puts [format "Scan links: %.0f um flop to flop before the reorder, %.0f um after" [expr {double($before) / $dbu}] \
+  [expr {double($after) / $dbu}]]
