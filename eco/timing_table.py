@@ -7,7 +7,7 @@ import sys
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "max_slew_violations",
-        "max_capacitance_violations")
+        "max_capacitance_violations", "leakage_cells_uw", "leakage_macros_uw")
 # Hold at FF may lose at most this much against the closed design
 HOLD_LOSS_PS = 1.0
 
@@ -51,6 +51,13 @@ def main():
                 failures.append(f"{corner} {mode}: {electrical[1]} slew or capacitance violations after the swaps")
             if corner == "ff" and after["hold_wns_ps"] < before["hold_wns_ps"] - HOLD_LOSS_PS:
                 failures.append(f"ff {mode}: hold fell from {before['hold_wns_ps']:.1f} to {after['hold_wns_ps']:.1f} ps")
+    print()
+    print(f"{'corner':6} {'cell leakage uW':>21} {'saved':>7}")
+    print(f"{'':6} {'before':>10} {'after':>10}")
+    for corner in CORNERS:
+        before = read_report(folder / f"before_{corner}_func.rpt")["leakage_cells_uw"]
+        after = read_report(folder / f"after_{corner}_func.rpt")["leakage_cells_uw"]
+        print(f"{corner:6} {before:10.2f} {after:10.2f} {100 * (1 - after / before):6.1f}%")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

@@ -3,8 +3,8 @@
 # One corner is loaded, as sign-off times them. A swap keeps the footprint, so nothing moves and no wire changes.
 # We walk the candidates from the most slack to the least, swap each one, and keep the swap only if the worst path
 # through the cell still has ECO_SETUP_MARGIN and its output slew stays under ECO_SLEW_LIMIT. Swaps that slow other
-# paths are then taken back. The fast corner's sessions check that hold has not suffered. The clock tree's cells,
-# the clock gates and the registers keep their Vt.
+# paths are then taken back. The fast corner's sessions check that hold has not suffered. The clock tree's cells
+# and the clock gates keep their Vt; the registers are swapped too unless ECO_SWAP_REGISTERS is 0.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -48,14 +48,27 @@ while {[llength $frontier]} {
 }
 puts "Clock network: [dict size $clock_cells] cells kept"
 
-# Candidates with their output pin and present slack
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+# Candidates with their pins. A register is judged at its data inputs too, since an RVT register also needs more
+# setup time.
+proc cell_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
   }
-  return ""
+  return $worst
+}
+
+proc cell_slew {pins} {
+  set worst 0
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 set candidates {}
@@ -67,41 +80,57 @@ foreach inst [$block getInsts] {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [dict exists $clock_cells [$inst getName]]} {
     continue
   }
-  if {[get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+  if {!$::env(ECO_SWAP_REGISTERS) && [get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
     continue
   }
-  set twin [$db findMaster ${base}_ASAP7_75t_R]
-  if {$twin eq "NULL" || [get_lib_cells -quiet */${base}_ASAP7_75t_R] eq ""} {
+  set twins {}
+  foreach flavour [expr {$vt eq "SL" ? {R L} : {R}}] {
+    if {[$db findMaster ${base}_ASAP7_75t_$flavour] ne "NULL" && [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour] ne ""} {
+      lappend twins ${base}_ASAP7_75t_$flavour
+    }
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $twins] == 0 || [llength $pins] == 0} {
     continue
   }
-  set pin [output_pin $inst]
-  if {$pin eq ""} {
-    continue
-  }
-  lappend candidates [list $inst $master $twin $pin [get_property $pin slack_max]]
+  lappend candidates [list $inst $master $twins $pins [cell_slack $pins]]
 }
 set candidates [lsort -real -decreasing -index 4 $candidates]
 puts "Candidates: [llength $candidates]"
 
-# Swap, time, keep or take back. An RVT cell drives less, so its output slew is held below ECO_SLEW_LIMIT too.
+# Swap, time, keep or take back. RVT comes first; an SLVT cell that cannot take RVT may still take LVT. An RVT cell
+# drives less, so its output slew is held below ECO_SLEW_LIMIT too.
 set closed_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 puts [format "Closed design: setup WNS %.1f ps" $closed_wns]
 set swaps {}
 set kept 0
 set refused 0
 foreach candidate $candidates {
-  lassign $candidate inst master twin pin
-  if {[get_property $pin slack_max] < $margin} {
+  lassign $candidate inst master twins pins
+  set name [$inst getName]
+  if {[cell_slack $pins] < $margin} {
     incr refused
     continue
   }
-  replace_cell [get_cells [$inst getName]] [get_lib_cells */[$twin getName]]
-  if {[get_property $pin slack_max] < $margin || [get_property $pin slew_max] > $slew_limit} {
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+  set chosen ""
+  foreach twin $twins {
+    replace_cell [get_cells $name] [get_lib_cells */$twin]
+    if {[cell_slack $pins] >= $margin && [cell_slew $pins] <= $slew_limit} {
+      set chosen $twin
+      break
+    }
+    replace_cell [get_cells $name] [get_lib_cells */$master]
+  }
+  if {$chosen eq ""} {
     incr refused
     continue
   }
-  dict set swaps [$inst getName] [list $master [$twin getName]]
+  dict set swaps $name [list $master $chosen]
   incr kept
   if {($kept + $refused) % 2000 == 0} {
     puts "  [expr {$kept + $refused}] candidates tried, $kept swapped"
@@ -160,6 +189,8 @@ puts [format "Swapped %d of %d candidates, %d refused, %d taken back" [dict size
 puts [format "Setup WNS %.1f ps, TNS %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 report_check_types -max_slew -max_capacitance -violators
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::worst_slack_cmd max] * 1e12 < $floor} {
+# Where no swap is left near the worst path, a neighbour two cells away can still have cost it a fraction of a ps.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] ||
+    [sta::worst_slack_cmd max] * 1e12 < min($margin, $closed_wns) - $::env(ECO_WNS_LOSS)} {
   error "Vt swap: limits not met after the swap"
 }

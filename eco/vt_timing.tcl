@@ -29,6 +29,14 @@ puts $report [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12
 puts $report [format "hold_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 puts $report [format "max_slew_violations %d" [sta::max_slew_violation_count]]
 puts $report [format "max_capacitance_violations %d" [sta::max_capacitance_violation_count]]
+
+# Leakage from the libraries' state-independent figures, without a workload. The groups after the total are
+# registers, logic, clock, macros and pads.
+set power [sta::design_power [sta::cmd_corner]]
+set leakage [lindex $power 2]
+set macro_leakage [lindex $power 18]
+puts $report [format "leakage_cells_uw %.2f" [expr {($leakage - $macro_leakage) * 1e6}]]
+puts $report [format "leakage_macros_uw %.2f" [expr {$macro_leakage * 1e6}]]
 close $report
 
 report_checks -path_delay max -group_path_count 1 -digits 1 > $::env(REPORT).setup
