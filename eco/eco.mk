@@ -94,3 +94,11 @@ eco-checks: eco
 	  CHECKS_DIR=$(ECO_DIR)/checks VT_RVT_FLOOR=35
 	$(CHECK_FLOORPLAN) --def $(ECO_DIR)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory eco-views
+
+# Vt maps of the closed design and the ECO, for the run records
+.PHONY: vt-maps
+vt-maps: $(FLOW_OUT)/vt_map.png $(ECO_DIR)/vt_map.png
+
+$(FLOW_OUT)/vt_map.png $(ECO_DIR)/vt_map.png: %/vt_map.png: %/final.def scripts/vt_map.py
+	$(PYTHON) scripts/vt_map.py $< $*/vt_map.svg
+	convert $*/vt_map.svg -resize 960x -colors 8 $@

@@ -2,15 +2,30 @@ name,figure,value
 acc_slice,bench_drain_cycles,256
 acc_slice,bench_small_tile_stall_cycles,21
 acc_slice,bench_stall_cycles,0
-acc_slice,cell_area_um2,5134.71
+acc_slice,cell_area_um2,5061.05
 acc_slice,core_area_um2,12093.2
 acc_slice,die_area_um2,12774.4
 acc_slice,excepted_endpoints,0
 acc_slice,exceptions,2
-acc_slice,hold_slack_ns,0.002912
+acc_slice,hold_slack_ns,0.002793
 acc_slice,period_ns,1.176
-acc_slice,power_mw,52.6916
-acc_slice,setup_slack_ns,0.015751
+acc_slice,power_mw,52.7934
+acc_slice,setup_slack_ns,0.017734
 acc_slice,synth_cells,27370
 acc_slice,timed_endpoints,29710
-acc_slice,wire_length_um,145994
+acc_slice,wire_length_um,154293
+acc_slice_eco,bench_drain_cycles,256
+acc_slice_eco,bench_small_tile_stall_cycles,21
+acc_slice_eco,bench_stall_cycles,0
+acc_slice_eco,cell_area_um2,5061.05
+acc_slice_eco,core_area_um2,12093.2
+acc_slice_eco,die_area_um2,12774.4
+acc_slice_eco,excepted_endpoints,0
+acc_slice_eco,exceptions,2
+acc_slice_eco,hold_slack_ns,0.006318
+acc_slice_eco,period_ns,1.176
+acc_slice_eco,power_mw,52.0599
+acc_slice_eco,setup_slack_ns,0.012777
+acc_slice_eco,synth_cells,27370
+acc_slice_eco,timed_endpoints,29710
+acc_slice_eco,wire_length_um,154293
