@@ -3,7 +3,7 @@ Layout runs
 
 One row for each layout run that decided something. WNS and TNS are setup slack at the SS corner (with an ideal clock
 before the tree), hold is at the FF corner once a tree exists, and area is the placed standard-cell area without taps
-and fill. Rows r02 to r07 share one record.
+and fill. Rows r02 to r07 share one record, as do r11 and r12. Row r13 is the Vt recovery ECO on the layout of r12.
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -14,4 +14,7 @@ r07  bc6a49d         GDS        +20.5      0          +4.3       0         0    
 r08  2ff08d1         sign-off   +11.3      0          +4.0       0         0        5,127        r08_first_signoff.rst
 r09  240237a         sign-off   +15.8      0          +2.9       0         0        5,135        r09_signoff_pass.rst
 r10  259fd62         sign-off   +15.8      0          +2.9       0         0        5,135        r10_clean_signoff.rst
+r11  89080bc         sign-off   +17.7      0          +4.3       0         0        5,095        r12_scan_order.rst
+r12  934db2a         sign-off   +17.7      0          +2.8       0         0        5,061        r12_scan_order.rst
+r13  934db2a         ECO        +12.8      0          +6.3       0         0        5,061        r13_vt_recovery.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
