@@ -8,7 +8,9 @@ These notes cover what the core and the chip need to place, connect, time and te
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout into ``build/views/``, and no view is committed:
+The hand-off is the Vt recovery ECO of the closed design. ``make eco-views`` builds its views from the ECO database
+into ``build/eco/views/`` (``make views`` builds the same set from the closed design into ``build/views/``), and no
+view is committed:
 
 =============================  ==============================================================================
 View                           Contents
@@ -22,6 +24,11 @@ View                           Contents
 ``acc_slice.spef``             the extraction (the kit has one set of rules for every corner)
 ``acc_slice.{func,shift}.sdc`` the constraints of each mode
 =============================  ==============================================================================
+
+The ECO only swapped cell masters, so its LEF, pins and wiring are those of the closed design. Its standard cells are
+83.4% RVT, 11.9% LVT and 4.7% SLVT (31,907 cells, run r13). Cell leakage is 20.6 uW at TT on the sustained workload,
+against 62.5 uW before the ECO, and about 165 uW at SS. The SRAMs add about 1.03 mW of leakage at TT, an estimate from
+their typical-only view.
 
 Every timing model carries the block's on-chip-variation derates at its corner, as the block's own analysis applies
 them. The delay arcs for late arrival carry 1.05, the arcs for early arrival (those with an ``sdf_cond``) carry 0.95,
@@ -64,22 +71,45 @@ drain ports are timed from the mean clock arrival at the slice's registers with 
 are zero. ``drain_ready`` is not registered in the slice: it reaches the output registers and the queue in the same
 cycle.
 
-The insertion delay from ``clk`` to the registers is 221 ps at SS, 162 ps at TT and 130 ps at FF (mean over the
-registers, with the 5% derate, from the clock report of run r09). The core's clock tree should balance the slice's
-``clk`` pin against its other sinks with those figures.
+The insertion delay from ``clk`` to the registers is 206 ps at SS, 152 ps at TT and 122 ps at FF (mean over the
+registers, with the 5% derate, from sign-off of run r13). The core's clock tree should balance the slice's ``clk`` pin
+against its other sinks with those figures.
+
+The models give what the core must meet at each pin. A few of them, from the ECO's models (ps from the clock edge at
+the slice's ``clk`` pin, rise and fall, the worse of the two):
+
+===================  =============  ============  =============  ============
+Pin                  Setup at SS    Hold at SS    Setup at FF    Hold at FF
+===================  =============  ============  =============  ============
+``arr_data[0]``      377            -181          159            -76
+``arr_valid``        323            -152          140            -66
+``cmd_valid``        73             76            11             64
+``cmd_data[0]``      21             83            -19            73
+``drain_ready``      319            74            126            63
+``rst_n``            324            153           155            100
+===================  =============  ============  =============  ============
+
+The array inputs have their hold delay inside the slice, so they may change at the clock edge. The command, drain
+and reset inputs are budgeted from the mean register arrival (122 ps at FF) with a minimum delay of 0, so they must
+not change before that arrival. ``rst_n`` has the least margin: its driver in the core must hold it for 100 ps after
+the edge at the slice's ``clk`` pin at FF, which the budget gives with 6.3 ps to spare in the ECO (2.8 ps in the
+closed design). A core that launches ``rst_n`` from a register clocked earlier than the slice, or through no logic,
+must add delay on that net. Clock to output at SS is 298 ps for ``arr_stall``, 453 ps for ``cmd_ready``, 472 ps for
+``drain_valid`` and 405 ps for ``drain_data[0]``.
 
 Reset and test
 --------------
 
 ``rst_n`` is synchronous and needs one cycle low at least. The slice registers it twice, so the three handshake
 outputs stay idle for three cycles after its last low sample. ``scan_en`` high shifts eight chains of 877 or 878 flops
-from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. Chains 3 and 7 shift true and the others inverted, as the
-scan flops have only an inverting output. ``scan_out`` is low while ``scan_en`` is low. The clock gates open while
+from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. The chains are ordered by clock gate, so a chain's polarity
+and its flops follow the layout; the routed netlist's chains are traced by ``scripts/scan_shift.py`` for a tester's
+patterns. ``scan_out`` is low while ``scan_en`` is low. The clock gates open while
 ``scan_en`` is high.
 
 Power
 -----
 
-The block draws about 53 mW at TT on the sustained workload, 38 mW of it in the eight SRAMs (run r08, an estimate,
-because the SRAM view is typical only). The static drop inside the block is 0.66% of the supply when it is fed at its
+The block draws about 52.1 mW at TT on the sustained workload, 37.7 mW of it in the eight SRAMs (run r13, an
+estimate, because the SRAM view is typical only). The static drop inside the block is 0.66% of the supply when it is fed at its
 M9 pins, which leaves the rest of the 3% budget to the core and chip grid.

@@ -240,14 +240,18 @@ each of those steps goes to an earlier clock. Links between gates had needed hol
 of their clock paths. ASAP7 scan flops have only QN, so the chains invert, and none has an asynchronous reset, which is
 why the design uses synchronous reset only.
 Clock gates take ``scan_en`` on their test enable. The closed design uses LVT as its base, with SLVT on at most 28% of
-cells. The Vt recovery ECO then swaps cells to RVT by slack until RVT is at least 35% of cells.
+cells. The Vt recovery ECO then swaps cells to RVT by setup slack at SS, on the routed database and without moving a
+cell or a wire. Each swapped cell keeps 10 ps of slack on every path through it, and the closed design's worst paths
+may lose 1 ps through swapped neighbours. It reached 83.4% RVT (run r13) against the floor of 35%, and cut cell leakage
+by two thirds.
 
 Size
 ----
 
 The first synthesis of the full RTL (run r01) gave 27,378 cells, 7,018 of them registers, and 4,155 um2 of standard
 cells. Placement added repair buffers and the ``scan_en`` tree (29,091 cells) and 1,875 taps. Routing adds the clock
-tree and about 3,700 hold cells, mostly on the array inputs and the scan links, for about 33,000 cells, plus fill.
+tree and about 2,500 hold cells, mostly on the array inputs, for 31,907 cells, plus fill (run r12). Before the scan
+chains were ordered by clock gate, another 1,300 hold cells sat on scan links (run r10).
 ``DRAIN_LANES`` stays at 4: it is the largest accepted value, so it comes nearest the planned 50,000 instances, and it
 is the only value that drains a buffer in 256 cycles.
 
