@@ -138,7 +138,7 @@ signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 # The README's test command
-ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow
+ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco
 
 # Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
 include tools/checks.mk

@@ -7,37 +7,44 @@ hardened as one ASAP7 macro at 850 MHz and placed 64 times on the chip.
 
 ![Routed layout](doc/routed.png)
 
+The closed design is hardened with an LVT base, and a Vt recovery ECO then swaps cells to RVT on the routed database
+without moving a cell or a wire. The ECO's database is the hand-off. The map shows its cells by Vt (RVT blue, LVT
+orange, SLVT red), with the SRAMs in grey:
+
+![Vt map of the ECO](doc/vt_eco.png)
+
 ## Status
 
-Figures from commit `240237a`, run r09 (`runs/r09_signoff_pass.rst`): sign-off on the routed layout gave
-`SIGNOFF PASS acc_slice: 28 passed`, and the project's own checks (`make own-checks`) passed on the same layout.
-This is a block of one level, so its flat timing is its own timing.
+Figures from commit `934db2a`: run r12 is the closed design (`runs/r12_scan_order.rst`) and run r13 its Vt recovery
+ECO (`runs/r13_vt_recovery.rst`). Sign-off gave `SIGNOFF PASS acc_slice: 28 passed` and
+`SIGNOFF PASS acc_slice_eco: 29 passed`, and the project's own checks passed on both layouts. This is a block of one
+level, so its flat timing is its own timing.
 
 RTL freeze: the RTL is frozen at commit `db4fad3` (27,378 synthesized cells, 6,347 um2 with the macros), and the
 outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 um and a core of 155.52 x 77.76 um.
+Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical.
 
-| Target | Specification | Measured (r09) |
-|---|---|---|
-| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +15.8 ps at SS |
-| Hold | met at FF, uncertainty 8 ps | hold slack +2.9 ps at FF |
-| Array, command, drain budgets | 765, 530, 470 ps | met (`arr_stall` output +53.9 ps at SS) |
-| Scan shift mode | 100 MHz | setup slack +5.4 ns |
-| Outline | 2:1, 53% starting utilization | 159.84 x 79.92 um die, 155.52 x 77.76 um core, 52.9% |
-| Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 0.66% (sign-off, at the SRAMs' Liberty power of 4.7 mW each) |
-| SLVT share | at most 28% of cells | 6.1% |
-| Instances | about 50,000 placed | 33,230 cells placed (27,370 synthesized) plus taps and fill |
-| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 |
-| DRC, router, LVS | clean | 0, 0, pass |
-| Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% |
-| RVT after the Vt recovery ECO | at least 35%, timing met | not done yet |
+| Target | Specification | Closed design (r12) | Vt recovery ECO (r13) |
+|---|---|---|---|
+| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps |
+| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps |
+| Array, command, drain budgets | 765, 530, 470 ps | met | met |
+| Scan shift mode | 100 MHz | setup slack +5.4 ns | +5.4 ns |
+| Outline | 2:1, 53% starting utilization, die at most 12,774.5 um2 | 159.84 x 79.92 um (12,774.4 um2), core 155.52 x 77.76 um | unchanged |
+| Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 | unchanged |
+| Static IR drop | 3% per rail | 0.66% | 0.66% |
+| SLVT share | at most 28% of cells | 9.4% | 4.7% |
+| RVT share | at least 35% after the ECO | 0% | 83.4% |
+| Cell leakage at TT (workload) | recovered by the ECO | 62.5 uW | 20.6 uW |
+| Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW |
+| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized |
+| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same |
+| DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass |
+| Frozen against the closed design | ports, pins, outline, logic, placement, clock tree | | unchanged, and every layer's wires |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same |
 
-`make signoff` from a clean checkout of commit `259fd62` rebuilt everything to GDS in 13 minutes, gave
-`SIGNOFF PASS acc_slice: 28 passed` (the lock check was not applicable there, because that checkout had no locked
-copy beside it; it passes in the project's own tree, run r09), and every own check passed: scan shift, four-state
-reset, Vt mix, floorplan and scan targets, clock insertion and skew, and the hand-off views. The closed design is
-therefore signed off. The Vt recovery ECO and its own sign-off configuration are not started. No item is open, so
-`signoff/pending` and `tb/pending` do not exist.
+The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power and in the
+timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so it is an estimate. No item is open, so `signoff/pending` and `tb/pending` do not exist.
 
 ## Documents
 
@@ -46,7 +53,8 @@ therefore signed off. The Vt recovery ECO and its own sign-off configuration are
 | `doc/plan.rst` | the plan: targets, pipeline, budgets, floorplan, clock, power grid, size |
 | `doc/interface.rst` | ports, packets, ordering and hazard outcomes, arithmetic, reset: what is seen at the ports |
 | `doc/design_review.rst` | the review findings and the test or run that covers each |
-| `doc/integration.rst` | pins, timing, reset, test and power for chip integration |
+| `doc/integration.rst` | pins, timing, reset, test and power for chip integration, and the hand-off views |
+| `doc/release.rst` | what release 1.0 contains, what is an estimate and what is open |
 | `tb/README.rst` | the testbench runs |
 | `tests/README.rst` | the arithmetic vectors and the model check |
 | `runs/` | the table of layout runs and a record of each run that decided something |
@@ -55,9 +63,10 @@ therefore signed off. The Vt recovery ECO and its own sign-off configuration are
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, design, bench, coverage and mutant checks, the
-reference model against the arithmetic vectors, the flow from synthesis through placement with its constraint,
-layout and floorplan checks, the equivalence of the placed netlist with the RTL, and sign-off's early checks on the
-placed DEF. Every result is rebuilt from committed files into `build/`.
+reference model against the arithmetic vectors, the assertions from random starts and on planted faults, the flow
+from synthesis through placement with its constraint, layout and floorplan checks, the equivalence of the placed
+netlist with the RTL, sign-off's early checks on the placed DEF, and then the flow to GDS and the Vt recovery ECO,
+whose timing must stay met in every mode at every corner. Every result is rebuilt from committed files into `build/`.
 
 Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator,
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Python 3 with numpy, and the synthesis, layout,
@@ -69,6 +78,9 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make synth` | synthesized netlist in `build/flow/synth` |
 | `make place-views` | placed DEF, timing and IR reports and the layout picture in `build/flow` |
 | `make route-views` | routed DEF, GDS, netlist, SPEF, timing and clock reports and the picture |
-| `make signoff` | the whole sign-off run on the routed layout, then `make own-checks` |
+| `make eco` | the Vt recovery ECO on the routed layout, with its timing before and after, in `build/eco` |
+| `make eco-views` | the hand-off views from the ECO database in `build/eco/views` |
+| `make signoff` | both whole sign-off runs (closed design and ECO), each followed by the own checks |
+| `make profile` | hold cells by cause, slack histograms and Vt mix of a routed layout |
 | `make model-check` | reference model against `tests/cases` |
 | `make vectors` | regenerates `tests/cases` from `tests/gen_vectors.py` |
