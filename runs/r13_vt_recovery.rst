@@ -89,6 +89,50 @@ design 326 endpoints and 4,237 cells had less than 100 ps of setup slack at SS, 
 cells do, and 6,036 cells sit between 10 and 20 ps. Paths that touch the SRAMs are estimates, since the SRAM has a
 typical view only (derated by 10%).
 
+Setup slack at SS in functional mode before and after, in 10 ps bins from the bin's value (the timing profile, cells
+at the worst slack of their pins):
+
+==========  ===================  ===================
+Slack (ps)  Endpoints            Cells
+            before / after       before / after
+==========  ===================  ===================
+0           0 / 1                0 / 40
+10          2 / 449              42 / 6,036
+20          1 / 140              61 / 1,311
+30          4 / 53               124 / 911
+40          11 / 54              190 / 724
+50          15 / 51              250 / 721
+60          53 / 37              635 / 602
+70          76 / 51              916 / 588
+80          107 / 63             1,270 / 637
+90          57 / 43              749 / 499
+==========  ===================  ===================
+
+The endpoint in the first bin after the ECO has 9.5 ps, in the flow's extraction; sign-off's extraction gives 12.8 ps.
+
+Hand-off views
+--------------
+
+The views are built from the ECO database (``make eco-views``). Each corner's model is written in a session of its
+own, and its delay arcs carry the derate of that corner's analysis (run r13, ``build/eco/views/arcs_*.txt``). The model
+and the block's own timing, rising edges, in ps from the clock edge at ``clk``:
+
+=================  ===============  ===============  ===============
+Arc                SS model/block   TT model/block   FF model/block
+=================  ===============  ===============  ===============
+arr_stall late     297.4 / 297.4    219.2 / 218.9    174.1 / 173.9
+arr_stall early    254.4 / 254.4    188.0 / 188.0    149.9 / 149.9
+cmd_ready late     453.5 / 453.5    312.6 / 312.3    234.1 / 234.0
+drain_valid late   472.2 / 472.2    327.2 / 326.9    244.1 / 243.9
+drain_data[0] late 404.9 / 404.8    280.6 / 280.5    211.4 / 211.3
+arr_data[0] setup  297.9 / 297.9    192.0 / 192.0    137.6 / 137.6
+arr_data[0] hold   -181.2 / -181.2  -113.4 / -113.4  -75.8 / -75.8
+=================  ===============  ===============  ===============
+
+The views check holds all 1,556 arcs of each model to 2% or 2 ps; the largest difference was 1.1 ps (``scan_out[4]``
+at SS). Before this release the models left the derate off their clock-to-output arcs, which the check now catches
+on the raw model.
+
 Sign-off
 --------
 

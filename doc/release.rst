@@ -1,0 +1,53 @@
+Accumulator memory slice: release 1.0
+=====================================
+
+Release 1.0 is the Vt recovery ECO of the closed ``acc_slice`` layout, with its hand-off views. Both the closed
+design (run r12) and the ECO (run r13) pass sign-off with the targets of the specification unchanged, and ``make
+signoff`` rebuilds and judges both from a clean checkout.
+
+Contents
+--------
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+RTL, frozen at ``db4fad3``      ``rtl/`` (later commits changed simulation assertions only)
+Constraints                     ``constraints/func.sdc`` (850 MHz) and ``constraints/shift.sdc`` (scan)
+Closed design                   built by ``make route-views`` into ``build/flow``
+Vt recovery ECO                 built by ``make eco`` into ``build/eco``, scripts in ``eco/``
+Hand-off views                  built by ``make eco-views`` into ``build/eco/views``: GDS, LEF, netlist,
+                                SPEF, Liberty at SS, TT and FF, SDC of both modes
+Sign-off configurations         ``signoff/acc_slice.toml`` (closed) and ``signoff/acc_slice_eco.toml`` (ECO)
+Integration notes               ``doc/integration.rst``
+Run records                     ``runs/``
+==============================  ==========================================================================
+
+Measured at release
+-------------------
+
+The ECO's standard cells are 83.4% RVT and 4.7% SLVT. Setup slack at SS is +12.8 ps, hold slack at FF +6.3 ps,
+static drop 0.66%, and cell leakage at TT on the sustained workload 20.6 uW, a third of the closed design's. The block
+draws 52.1 mW at TT on that workload. DRC, the router and LVS are clean, and no cell or wire moved against the closed
+design.
+
+Estimates
+---------
+
+Every SRAM figure is an estimate, because the kit's SRAM abstract has a typical view only: the SRAMs' power and
+leakage (37.7 mW and 1.03 mW at TT), the timing of paths into and out of them (derated by 10% to allow for it), and
+the static drop, which is judged at the SRAMs' Liberty power. Leakage at SS and FF comes from the libraries'
+state-independent figures without a workload. The GDS holds empty SRAM cells, which the chip's own SRAM layout must
+fill.
+
+Open
+----
+
+No check fails, so no pending list exists. These are known and left:
+
+- The ECO leaves many near-critical paths: 6,036 cells have between 10 and 20 ps of setup slack at SS.
+- Hold at FF on ``rst_n`` has +2.8 ps in the closed design and +6.3 ps in the ECO. The integration notes give what
+  the core must hold.
+- Sign-off runs the DRC deck on 36 of the die's 128 windows, and leaves 35,631 markers in 14 rules that stock blocks
+  break too unjudged.
+- Two mutant survivors cannot change any port value (``tb/README.rst``).
+- The assertions' start after reset rests on simulators leaving ``bit`` variables at 0 from a random start.
