@@ -69,6 +69,8 @@ Sign-off of r12, the last lines::
 
 The die goal of the lock (at most 12,774.5 um2) is met with 12,774.4 um2.
 
+.. image:: ../doc/routed.png
+
 Setup margin for the Vt recovery
 --------------------------------
 
