@@ -25,6 +25,9 @@ Run records                     ``runs/``
 Measured at release
 -------------------
 
+``signoff run --release`` gave ``SIGNOFF PASS`` on both configurations, and ``make signoff`` from a clean checkout
+rebuilt and passed both with every own check (run r14).
+
 The ECO's standard cells are 83.4% RVT and 4.7% SLVT. Setup slack at SS is +12.8 ps, hold slack at FF +6.3 ps,
 static drop 0.66%, and cell leakage at TT on the sustained workload 20.6 uW, a third of the closed design's. The block
 draws 52.1 mW at TT on that workload. DRC, the router and LVS are clean, and no cell or wire moved against the closed

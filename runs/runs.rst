@@ -17,4 +17,5 @@ r10  259fd62         sign-off   +15.8      0          +2.9       0         0    
 r11  89080bc         sign-off   +17.7      0          +4.3       0         0        5,095        r12_scan_order.rst
 r12  934db2a         sign-off   +17.7      0          +2.8       0         0        5,061        r12_scan_order.rst
 r13  934db2a         ECO        +12.8      0          +6.3       0         0        5,061        r13_vt_recovery.rst
+r14  2090deb         release    +12.8      0          +6.3       0         0        5,061        r14_release.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -43,6 +43,10 @@ Later RTL commits changed only simulation assertions; the synthesized netlist is
 | Frozen against the closed design | ports, pins, outline, logic, placement, clock tree | | unchanged, and every layer's wires |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same |
 
+Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
+`make signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes,
+gave both `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0 contains.
+
 The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power and in the
 timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so it is an estimate. No item is open, so `signoff/pending` and `tb/pending` do not exist.
 
