@@ -234,11 +234,12 @@ Test and Vt
 
 Eight mux-D scan chains of balanced length are stitched by location after global placement, and reordered once the
 clock tree is built. The reorder groups the flops by the clock gate that clocks them (108 gates, plus 280 flops on the
-free clock), visits the groups from the latest mean clock arrival to the earliest, and walks each group in rows. A link
-then joins two flops under one gate, whose clocks share the gate's branch, except at the 108 steps between groups, and
-each of those steps goes to an earlier clock. Links between gates had needed hold delay for the derated, unshared part
-of their clock paths. ASAP7 scan flops have only QN, so the chains invert, and none has an asynchronous reset, which is
-why the design uses synchronous reset only.
+free clock). Starting from the group with the latest mean clock arrival, it takes as the next group the nearest one
+whose mean arrival is within 5 ps of the latest left, and walks each group in strips sized to its flop density. A link
+then joins two flops under one gate, whose clocks share the gate's branch, except at the 108 steps between groups.
+Links between gates had needed hold delay for the derated, unshared part of their clock paths (run r12).
+ASAP7 scan flops have only QN, so the chains invert, and none has an asynchronous reset, which is why the design uses
+synchronous reset only.
 Clock gates take ``scan_en`` on their test enable. The closed design uses LVT as its base, with SLVT on at most 28% of
 cells. The Vt recovery ECO then swaps cells to RVT by setup slack at SS, on the routed database and without moving a
 cell or a wire. Each swapped cell keeps 10 ps of slack on every path through it, and the closed design's worst paths
