@@ -162,3 +162,49 @@ ECO_SESSION = $(LAYOUT) -threads $(THREADS) -exit -no_init
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
+
+# Synthesis of a patched copy of the RTL. $(1) output folder, $(2) RTL files.
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_TOP=acc_slice SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_RTL="$(2)" SYNTH_SDC=$(SDC_FUNC) \
+	$(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	@grep -E "FLOW-04[0-2]" $(1)/synth.log
+endef
+
+# Equivalence of a layout database with RTL, as for the placed design. $(1) folder, $(2) database, $(3) RTL
+# files, $(4) stage netlists of the RTL's synthesis, which serve as hints.
+define equivalence_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTHESIS) ref --top acc_slice $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || (tail $(1)/ref.log; exit 1)
+	ODB=$(2) NETLIST=$(1)/in/net.v $(LAYOUT) -exit -no_init tools/eqcheck_netlist.tcl > $(1)/netlist.log 2>&1 \
+	  || (tail $(1)/netlist.log; exit 1)
+	cp -r $(4) $(1)/in/stages
+	if grep -E "^(x|undriven|full_case|parallel_case) " $(1)/in/ref.found; then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck_job.yaml > $(1)/job.yaml
+endef
+
+define prove_equivalence
+	$(call equivalence_job,$(1),$(2),$(3),$(4))
+	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	tail -3 $(1)/run.log
+endef
+
+# The same proof on a netlist known to be wrong must end in a counterexample, not in an error
+define prove_inequivalence
+	$(call equivalence_job,$(1),$(2),$(3),$(4))
+	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > status
+	tail -3 $(1)/run.log
+	@test "$$(cat $(1)/status)" = 1 && grep -q "Verdict: NOT-EQUIVALENT" $(1)/run.log \
+	  || { echo "equivalence: the wrong netlist was not refuted"; exit 1; }
+	@echo "equivalence: the wrong netlist was refuted"
+endef
+
+# INT8 range ECO: the flow's final report and GDS on its database
+INT8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(INT8_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
