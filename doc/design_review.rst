@@ -57,3 +57,43 @@ R3   serious  Three one-pass tiles of three rows on buffers 0, 1, 0: the   Each 
               third tile's drain start rewrites buffer 0's drain copy      enters its lane and carries it through all four stages.
               while the first tile's last beat is still in a lane.
 ==== ======== ============================================================ ============================================================ ==========================
+
+Release 1.1: INT8 range ECO
+---- -------- -------------
+
+The  lan for  he INT8 range ECO (architecture, section Release 1.1) was wo ked through in the same way before the
+ECO  as writt n. The last column names the make target, testbench run or s gn-off check that covers each finding,
+and  he run r cord of the ECO (r15) gives their results.
+
+==== ======== ============================================================ ============================================================ ============================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ============================
+E1   serious  Release 1.0 ignores SET_MODE bit 2, and its own testbench    The interface specification and the integration notes say    ``make eco-int8-function``
+              fills ignored bits at random, so about half of its tiles     that bit 2 now has a meaning and must be written 0 to keep   (1.0 testbench with bit 2
+              drain -128 as ``0xFF81`` on the 1.1 RTL, with no error.      1.0's results, and that unlisted bits and reserved opcodes   cleared, on the patched
+                                                                           must be written 0 from 1.1 on. The 1.1 testbench drives bit  RTL), sign-off bench and
+                                                                           2 explicitly and keeps the other ignored bits random.        gatesim (1.1 testbench on
+                                                                                                                                        the patched RTL and the ECO
+                                                                                                                                        netlist)
+E2   serious  Stitching the 17 new flops into the nearest chains leaves    Each new flop goes into the released scan order inside its   Scan shift simulation and
+              one chain at 889 flops and another at 877, which fails the   own clock gate's group, and the order is cut again into      floorplan check on the ECO
+              scan shift check and the floorplan check, and links across   eight chains by the released rule (879 or 880 flops). Only   netlist
+              clock gates bring back hold cells.                           the scan inputs at insertions and moved cut points, and the  (``make eco-int8-checks``),
+                                                                           chain output gates, are reconnected, and each is listed      hold cells by cause in r15
+                                                                           under ``except``.
+E3   serious  Only result bit 0 changes (``0xFF80`` to ``0xFF81``), and    The change is written by hand at each lane's result          eqcheck of the ECO netlist
+              copying that bit's fan-in cone would duplicate most of the   register: bit 0 takes the old input OR (range AND INT tile   (``make eco-int8``),
+              requantizer on lanes that have 10 to 20 ps of setup slack.   AND low byte ``0x80``), five cells a lane, with the          sign-off equiv and the
+                                                                           configuration flops and their select logic beside it.        ``cells_added`` goal, the
+                                                                                                                                        planted wrong patch
+                                                                                                                                        (``make eco-int8-fault``)
+E4   minor    ``tests/model_check_tb.sv`` accepts five fields and calls    It joins the change set, and the vectors carry the range     ``make eco-int8-function``
+              the INT8 routine with four arguments, so the model check     field.                                                       (model check of the
+              fails on the patched copy.                                                                                                patched copy)
+E5   minor    The router also moves neighbouring wires, so "only the       Only the changed nets are routed again, the other nets       Sign-off frozen check;
+              changed nets are routed" cannot be shown without naming      that moved are counted by layer, and ``[frozen]`` names the  ``build/eco_int8/wires.txt``
+              layers.                                                      layers that stayed unchanged.
+E6   minor    New flop-to-flop paths (tile copy to drain copy, lane        Hold is repaired at FF on the new and reconnected nets       Sign-off hold at FF in both
+              stages, new scan links) can cross clock gates and miss hold  only, with every other net and cell held.                    modes; ECO timing table
+              at FF.
+==== ======== ============================================================ ============================================================ ============================

@@ -1,6 +1,9 @@
 Accumulator memory slice: interface
 ===================================
 
+This is the interface of release 1.1. It differs from release 1.0 only in SET_MODE bit 2, the INT8 range
+(see Changes from release 1.0).
+
 The slice ``acc_slice`` has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
 Every port is sampled or driven on the rising edge of ``clk``.
 Cycle numbers below count rising edges, and "cycle t" is the clock period that ends with edge t.
@@ -72,7 +75,9 @@ and never a packet that transferred after it.
 Packet formats
 ~~~~~~~~~~~~~~
 
-The opcode is in bits 63 to 60. Bits not listed are ignored.
+The opcode is in bits 63 to 60. The slice ignores bits that are not listed and decodes reserved opcodes like NOP,
+but software must write unlisted bits as 0 and must not send reserved opcodes, because a later release may give them
+a meaning, as release 1.1 did to SET_MODE bit 2.
 
 ==========  =============  =======================================================================================
 Opcode      Name           Fields
@@ -80,13 +85,16 @@ Opcode      Name           Fields
 ``0x0``     NOP            none
 ``0x1``     SET_INT        ``[58:56]`` column, ``[15:0]`` multiplier (unsigned), ``[21:16]`` shift (0 to 63)
 ``0x2``     SET_FP         ``[58:56]`` column, ``[15:0]`` BF16 scale
-``0x3``     SET_MODE       ``[0]`` format (0 INT32, 1 FP32), ``[1]`` activation (0 pass-through, 1 ReLU)
+``0x3``     SET_MODE       ``[0]`` format (0 INT32, 1 FP32), ``[1]`` activation (0 pass-through, 1 ReLU),
+                           ``[2]`` INT8 range (0 ``[-128, 127]``, 1 ``[-127, 127]``)
 ``0x4``     TILE_OPEN      ``[6:0]`` rows per pass (0 means 128), ``[15:8]`` passes (0 means 256)
 other       reserved       decoded like NOP
 ==========  =============  =======================================================================================
 
 SET_INT, SET_FP and SET_MODE write the staging copy of the configuration.
-Reset values of the staging copy: multiplier 1, shift 0, scale ``0x3F80`` (1.0) for every column, format INT32, pass-through.
+Reset values of the staging copy: multiplier 1, shift 0, scale ``0x3F80`` (1.0) for every column, format INT32, pass-through,
+INT8 range ``[-128, 127]``. The range is staged, copied into the tile and drain copies and carried with each result
+exactly like the format and activation.
 The output type follows the format: INT32 tiles drain as INT8 and FP32 tiles drain as BF16.
 
 Legal tiles have 3 to 128 rows per pass. Rows per pass of 1 or 2 make rows return within two cycles,
@@ -176,8 +184,27 @@ Drain: INT32 to INT8
 
 For the signed word ``x``: with ReLU, a negative ``x`` becomes 0. Then ``p = x * m`` (``m`` the column's unsigned 16-bit
 multiplier, ``p`` exact), ``q = p / 2^s`` rounded to the nearest integer with ties to even (``s`` the column's shift),
-and ``q`` is saturated to ``[-128, 127]``. The 16-bit field holds ``q`` sign-extended.
+and ``q`` is saturated to the tile's INT8 range, ``[-128, 127]`` or, with SET_MODE bit 2 set, ``[-127, 127]``.
+The 16-bit field holds ``q`` sign-extended.
 Example: ``x = 1000``, ``m = 0x4000``, ``s = 17`` gives ``125``, and with ``s = 16`` the 250 saturates to ``127``.
+
+Rounding comes before saturation, so with the symmetric range every quotient that rounds to -128 or below gives -127.
+The range bit changes no other result. With ``m = 1`` and ``s = 1``:
+
+================================  ===============  ===============  =================================
+``x``                             ``p / 2^s``      range 0          range 1
+================================  ===============  ===============  =================================
+-254                              -127             ``0xFF81``       ``0xFF81``
+-255                              -127.5           ``0xFF80``       ``0xFF81``
+-256                              -128             ``0xFF80``       ``0xFF81``
+-257                              -128.5           ``0xFF80``       ``0xFF81``
+-258                              -129             ``0xFF80``       ``0xFF81``
+``0x80000000`` (``s = 0``)        too wide         ``0xFF80``       ``0xFF81``
+``0x7FFFFFFF`` (``s = 0``)        too wide         ``0x007F``       ``0x007F``
+================================  ===============  ===============  =================================
+
+A tie rounds to the even neighbour, so -127.5 and -128.5 both round to -128 before the bound applies.
+ReLU results are never negative, and FP32 tiles drain as BF16, so the range bit has no effect on either.
 
 Drain: FP32 to BF16
 ~~~~~~~~~~~~~~~~~~~
@@ -230,8 +257,22 @@ If ``rst_n`` is sampled low at the ends of cycles ``a`` to ``b``, then:
 * The control registers are cleared at the end of cycle ``b+2``, and the slice works normally from cycle ``b+4``.
 * Rows presented in cycles ``a`` to ``b+3``, rows and beats in flight, held rows and undecoded packets are dropped.
   A beat or packet that transfers in cycle ``a`` itself has transferred, and its effects inside the slice are dropped.
-* The staging, tile and drain copies return to their reset values, both buffers become free and no tile is open.
+* The staging copy returns to its reset values, both buffers become free and no tile is open.
+  The tile and drain copies are not reset. Every tile loads its tile copy when its TILE_OPEN is taken, and every
+  drain loads its drain copy from that tile copy, so no result after reset uses a value written before it.
   The buffers' contents are undefined.
 
 The minimum reset is one cycle with ``rst_n`` low, because one low sample passes through both register stages.
 A longer reset behaves the same way with ``b`` later. Datapath registers have no reset.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 ignores SET_MODE bit 2, like every unlisted bit, and always saturates INT8 results to ``[-128, 127]``.
+From release 1.1 the bit selects the INT8 range. Software written for 1.0 may have left any value in the bit, and no
+encoding can avoid that, so such software must be changed to write the bit as 0 to keep the results of 1.0.
+With the bit set, every INT8 result that 1.0 gave as ``0xFF80`` becomes ``0xFF81``, with no error or other sign.
+From 1.1 on, every unlisted bit must be written as 0 and reserved opcodes must not be sent.
+
+The 1.0 text of this document said that reset returns the tile and drain copies to their reset values. Neither
+release resets them, and the difference cannot be seen at the ports, for the reason given under Reset.
