@@ -208,3 +208,7 @@ endef
 INT8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(INT8_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
+
+# Hand-off SDC sessions. They run in OpenROAD, whose timer is sign-off's, and read the routed DEF, since OpenROAD
+# can't read laypnr's database.
+VIEW_SDC_SESSION = $(OPENROAD) -threads $(THREADS) -exit -no_init
