@@ -147,6 +147,9 @@ include scripts/checks.mk
 # Vt recovery ECO
 include eco/eco.mk
 
+# INT8 range ECO, release 1.1
+include eco/int8.mk
+
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 
@@ -191,10 +194,12 @@ VIEW_LIBS_ss = $(SLOW_LIBS)
 VIEW_LIBS_tt = $(TYPICAL_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS)
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/acc_slice_$(corner).lib)
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/acc_slice,.gds .lef .v .spef .func.sdc .shift.sdc) $(VIEW_MODELS)
+VIEW_MODES := func shift
+VIEW_SDCS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/acc_slice_$(corner).$(mode).sdc))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/acc_slice,.gds .lef .v .spef) $(VIEW_SDCS) $(VIEW_MODELS)
 PORT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/port_timing_$(corner).rpt)
 
-views: $(VIEW_FILES) $(VIEWS_DIR)/check.log
+views: $(VIEW_FILES) $(VIEWS_DIR)/check.log check-view-sdc
 
 $(VIEWS_DIR)/acc_slice.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
@@ -208,9 +213,30 @@ $(VIEWS_DIR)/acc_slice.spef: $(VIEW_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/acc_slice.%.sdc: constraints/%.sdc
+# Stand-alone SDC of each mode at each corner (acc_slice_ss.func.sdc and so on), written from the constraints as
+# sign-off reads them: the port budgets count from the register that at_mean_arrival picks, and it picks another
+# one at each corner. The sessions run in OpenROAD's timer, which is sign-off's, on the routed DEF.
+view_corner = $(basename $(1))
+view_mode = $(patsubst .%,%,$(suffix $(1)))
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, as scan_en is in shift mode, because
+# the condition on one falling arc is then true and turns off the default arc. Sign-off times with that condition
+# taken out, so the SDC sessions read copies of the sequential libraries without it.
+view_sdc_libs = $(foreach lib,$(VIEW_LIBS_$(1)),\
+	$(if $(findstring _SEQ_,$(notdir $(lib))),$(VIEWS_DIR)/liberty/$(notdir $(lib)),$(lib)))
+VIEW_SDC_LIBERTY = $(sort $(filter $(VIEWS_DIR)/liberty/%,$(foreach corner,$(VIEW_CORNERS),$(call view_sdc_libs,$(corner)))))
+
+$(VIEWS_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	sed -E '/timing_type : combinational_fall;/{n;/^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$$/d}' $< > $@
+
+$(VIEW_SDCS): $(VIEWS_DIR)/acc_slice_%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SDC_LIBERTY) \
+		flow/write_view_sdc.tcl
+	@mkdir -p $(VIEWS_DIR)/sdc
+	LEFS="$(LEFS)" LIBS="$(call view_sdc_libs,$(call view_corner,$*))" DEF=$(VIEW_DEF) SPEF=$(VIEW_SPEF) \
+	  SDC=$(SDC_$(call view_mode,$*)) MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) OUT=$@ \
+	  $(VIEW_SDC_SESSION) flow/write_view_sdc.tcl > $(VIEWS_DIR)/sdc/write_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/sdc/write_$*.log; exit 1)
 
 $(VIEWS_DIR)/acc_slice.lef: $(VIEW_ODB) flow/write_abstract.tcl
 	@mkdir -p $(@D)
@@ -254,10 +280,37 @@ $(VIEWS_DIR)/check.log: $(VIEW_FILES) $(PORT_TIMING) scripts/check_views.py rtl/
 	mv $@.part $@
 	cat $@
 
+# Each SDC view timed on the netlist and SPEF views alone, against its mode's own constraints on the same files:
+# no message while it is read, every endpoint and port constrained, and every endpoint's and input's slack within
+# 0.5 ps of the source's
+.PHONY: check-view-sdc
+CHECK_VIEW_SDC = LEFS="$(LEFS)" NETLIST=$(VIEWS_DIR)/acc_slice.v SPEF=$(VIEWS_DIR)/acc_slice.spef \
+	$(VIEW_SDC_SESSION) scripts/check_view_sdc.tcl
+VIEW_SDC_REFERENCES = $(patsubst $(VIEWS_DIR)/acc_slice_%.sdc,$(VIEWS_DIR)/sdc/reference_%.txt,$(VIEW_SDCS))
+VIEW_SDC_CHECKS = $(patsubst $(VIEWS_DIR)/acc_slice_%.sdc,$(VIEWS_DIR)/sdc/check_%.log,$(VIEW_SDCS))
+
+check-view-sdc: $(VIEW_SDC_CHECKS)
+
+$(VIEW_SDC_REFERENCES): $(VIEWS_DIR)/sdc/reference_%.txt: $(VIEWS_DIR)/acc_slice.v $(VIEWS_DIR)/acc_slice.spef \
+		$(SDC_FUNC) $(SDC_SHIFT) $(VIEW_SDC_LIBERTY) scripts/check_view_sdc.tcl
+	@mkdir -p $(@D)
+	LIBS="$(call view_sdc_libs,$(call view_corner,$*))" ORIGINAL=$(SDC_$(call view_mode,$*)) REPORT=$@ \
+	  $(CHECK_VIEW_SDC) > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); exit 1)
+
+$(VIEW_SDC_CHECKS): $(VIEWS_DIR)/sdc/check_%.log: $(VIEWS_DIR)/acc_slice_%.sdc $(VIEWS_DIR)/sdc/reference_%.txt
+	LIBS="$(call view_sdc_libs,$(call view_corner,$*))" SDC=$< REFERENCE=$(VIEWS_DIR)/sdc/reference_$*.txt \
+	  $(CHECK_VIEW_SDC) > $@.part 2>&1 || (grep -E "^(acc_slice|worst|Compared|FAIL)" $@.part; exit 1)
+	mv $@.part $@
+	@grep -E "^(acc_slice|worst|Compared|PASS)" $@
+
 # The check must fail on an abstract without scan_out[7], on the slow model handed off as the fast one and on the
-# slow model as the model writer left it, without the derate on its delays
+# slow model as the model writer left it, without the derate on its delays. The SDC check must fail on a view that
+# still sources the sign-off helper, on one that calls its procedure and on one without the delays of drain_ready.
+VIEW_SDC_SAMPLE = $(VIEWS_DIR)/acc_slice_ss.func.sdc
+CHECK_VIEW_SDC_SAMPLE = LIBS="$(call view_sdc_libs,ss)" REFERENCE=$(VIEWS_DIR)/sdc/reference_ss.func.txt $(CHECK_VIEW_SDC)
+
 test-views-check: $(VIEW_FILES) $(PORT_TIMING) $(VIEWS_DIR)/acc_slice_ss.raw.lib scripts/check_views.py $(VIEW_DEF) \
-		$(VIEW_CLOCK_REPORT) $(VIEW_ROUTE_TIMING)
+		$(VIEW_CLOCK_REPORT) $(VIEW_ROUTE_TIMING) $(VIEWS_DIR)/sdc/reference_ss.func.txt scripts/check_view_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)/bad
 	@sed '/^  PIN scan_out\[7\]$$/,/^  END scan_out\[7\]$$/d' $(VIEWS_DIR)/acc_slice.lef > $(VIEWS_DIR)/bad/no_scan_out.lef
 	@$(CHECK_VIEWS) $(VIEW_ARGUMENTS:$(VIEWS_DIR)/acc_slice.lef=$(VIEWS_DIR)/bad/no_scan_out.lef) $(TIMING_ARGUMENTS) \
@@ -278,3 +331,24 @@ test-views-check: $(VIEW_FILES) $(PORT_TIMING) $(VIEWS_DIR)/acc_slice_ss.raw.lib
 	if [ $$status -eq 1 ] && grep -q "^FAIL ss clock to output arr_stall: late rise" $(VIEWS_DIR)/bad/underated.log; then \
 	  echo "views check: model without the derate caught"; \
 	else cat $(VIEWS_DIR)/bad/underated.log; echo "views check: model without the derate missed"; exit 1; fi
+	@sed '1a source /opt/signoff/sdc.tcl' $(VIEW_SDC_SAMPLE) > $(VIEWS_DIR)/bad/sourced.sdc
+	@SDC=$(VIEWS_DIR)/bad/sourced.sdc $(CHECK_VIEW_SDC_SAMPLE) > $(VIEWS_DIR)/bad/sourced.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL sourced.sdc line 2 is not plain SDC: invalid command name "source"' \
+	    $(VIEWS_DIR)/bad/sourced.log; then \
+	  echo "views check: SDC that sources the sign-off helper caught"; \
+	else cat $(VIEWS_DIR)/bad/sourced.log; echo "views check: SDC that sources the sign-off helper missed"; exit 1; fi
+	@sed -E 's/-clock clk -reference_pin \[get_pins \{[^}]*\}\]/{*}[at_mean_arrival clk]/' $(VIEW_SDC_SAMPLE) \
+	  > $(VIEWS_DIR)/bad/procedure.sdc
+	@SDC=$(VIEWS_DIR)/bad/procedure.sdc $(CHECK_VIEW_SDC_SAMPLE) > $(VIEWS_DIR)/bad/procedure.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL procedure.sdc line [0-9]* is not plain SDC: invalid command name "at_mean_arrival"' \
+	    $(VIEWS_DIR)/bad/procedure.log; then \
+	  echo "views check: SDC that calls at_mean_arrival caught"; \
+	else cat $(VIEWS_DIR)/bad/procedure.log; echo "views check: SDC that calls at_mean_arrival missed"; exit 1; fi
+	@sed '/\[get_ports drain_ready\]$$/d' $(VIEW_SDC_SAMPLE) > $(VIEWS_DIR)/bad/no_drain_ready.sdc
+	@SDC=$(VIEWS_DIR)/bad/no_drain_ready.sdc $(CHECK_VIEW_SDC_SAMPLE) > $(VIEWS_DIR)/bad/no_drain_ready.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*missing set_input_delay: drain_ready" $(VIEWS_DIR)/bad/no_drain_ready.log; then \
+	  echo "views check: SDC without the delays of drain_ready caught"; \
+	else cat $(VIEWS_DIR)/bad/no_drain_ready.log; echo "views check: SDC without the delays of drain_ready missed"; exit 1; fi

@@ -70,14 +70,9 @@ eco-int8-function: $(INT8_DIR)/model/passed $(INT8_COMPAT)/passed
 
 # The ECO session: netlist edits, placement of the new cells, hold repair on their nets and routing of the
 # changed nets. New cells are RVT, and the libraries' RVT fillers join the others to fill around them.
-INT8_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,\
-	$(cell)_ASAP7_75t_$(vt)))
-INT8_ECO_SETTINGS = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=$(SDC_FUNC) FLOW_SCAN_EN_FREE=1 \
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_HELPERS=eco/int8_procs.tcl ECO_FLOP=SDFHx1_ASAP7_75t_R ECO_SCAN_END_BUFFER=BUFx2 ECO_HOLD_CELL=HB1xp67 \
-	ECO_HOLD_MARGIN=5 ECO_SETUP_TARGET=9 FILL_CELLS="$(INT8_FILL_CELLS)" SCAN_CHAINS=8 \
-	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+include eco/int8_settings.mk
 
-STAMP_SOURCES_int8_eco = eco/int8_eco.tcl eco/int8_procs.tcl eco/int8_edits.tcl eco/int8.mk
+STAMP_SOURCES_int8_eco = eco/int8_eco.tcl eco/int8_procs.tcl eco/int8_edits.tcl eco/int8_settings.mk
 
 $(INT8_RESULTS)/6_1_fill.odb: $(RELEASED_ODB) $(STAMPS)/int8_eco.sha256
 	@mkdir -p $(@D) $(INT8_DIR)/work
@@ -108,7 +103,7 @@ $(INT8_DIR)/wires.txt: $(INT8_DIR)/final.def $(ECO_DIR)/final.def $(INT8_RESULTS
 	mv $@.part $@
 	cat $@
 
-eco-int8: $(INT8_DIR)/final.def $(INT8_DIR)/final.v $(INT8_DIR)/final.spef $(INT8_DIR)/final.gds \
+eco-int8: $(INT8_DIR)/final.def $(INT8_DIR)/final.v $(INT8_DIR)/final.spef $(INT8_DIR)/final.gds $(INT8_DIR)/changes.png \
 	$(INT8_DIR)/synth/acc_slice.v $(INT8_DIR)/routed.png $(INT8_DIR)/wires.txt $(INT8_DIR)/timing.txt \
 	$(INT8_DIR)/eqcheck/passed
 
@@ -173,6 +168,19 @@ eco-int8-views: eco-int8 $(INT8_DIR)/route_timing.rpt $(INT8_DIR)/clock.rpt
 
 eco-int8-checks: eco-int8 eco-int8-function eco-int8-fault
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(INT8_DIR)/final.def CHECK_NETLIST=$(INT8_DIR)/final.v \
-	  CHECKS_DIR=$(INT8_DIR)/checks VT_RVT_FLOOR=35 RTL_FILES="$(INT8_RTL)"
+	  CHECKS_DIR=$(INT8_DIR)/checks VT_RVT_FLOOR=35 XCHECK_RTL="$(INT8_RTL)"
 	$(CHECK_FLOORPLAN) --def $(INT8_DIR)/final.def --settings flow/config.mk --netlist $(INT8_DIR)/synth/acc_slice.v
 	$(MAKE) --no-print-directory eco-int8-views
+
+# Pictures for the run record: the changes on the die, and the routed region around lane 0's result logic
+.PHONY: eco-int8-pictures
+eco-int8-pictures: $(INT8_DIR)/changes.png $(INT8_DIR)/region.png
+
+$(INT8_DIR)/changes.png: $(INT8_DIR)/final.def $(INT8_RESULTS)/6_1_fill.odb eco/change_map.py
+	$(PYTHON) eco/change_map.py $< $(INT8_DIR)/work/changes.txt $(INT8_DIR)/changes.svg
+	convert $(INT8_DIR)/changes.svg -resize 960x $@
+
+$(INT8_DIR)/region.png: $(INT8_DIR)/final.def eco/region_picture.tcl
+	DEF=$< LEFS="$(LEFS)" IMAGE=$(abspath $@) CENTER='g_lane\[0\].u_lane.out_result\[0\]$$_DFF_P_' HALF_WIDTH=10 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init eco/region_picture.tcl > $(INT8_DIR)/region.log 2>&1 \
+	  || (tail $(INT8_DIR)/region.log; exit 1)

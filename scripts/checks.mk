@@ -101,10 +101,14 @@ endef
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: $(RTL_FILES) $(MACRO_MODEL) $(XCHECK_BENCH) $(ICG_MODEL)
+# RTL of the reset checks. An ECO names its patched copy here, never in RTL_FILES, which also feeds the synthesis
+# stamp of the released design.
+XCHECK_RTL ?= $(RTL_FILES)
+
+reset-xcheck-rtl: $(XCHECK_RTL) $(MACRO_MODEL) $(XCHECK_BENCH) $(ICG_MODEL)
 	rm -rf $(XCHECK_DIR)/rtl
 	mkdir -p $(XCHECK_DIR)/rtl
-	$(call run_reset_xcheck,$(XCHECK_DIR)/rtl,$(RTL_SIMULATE),$(ICG_MODEL) $(MACRO_MODEL) $(RTL_FILES))
+	$(call run_reset_xcheck,$(XCHECK_DIR)/rtl,$(RTL_SIMULATE),$(ICG_MODEL) $(MACRO_MODEL) $(XCHECK_RTL))
 	$(call judge_reset_xcheck,$(XCHECK_DIR)/rtl,the RTL)
 
 reset-xcheck-netlist: $(CHECK_NETLIST) $(GATE_MODELS) $(XCHECK_BENCH)
@@ -114,16 +118,16 @@ reset-xcheck-netlist: $(CHECK_NETLIST) $(GATE_MODELS) $(XCHECK_BENCH)
 	$(call judge_reset_xcheck,$(XCHECK_DIR)/netlist,$(CHECK_NETLIST))
 
 # Every case is an RTL copy with one reset removed, and must end in unknown control outputs
-reset-xcheck-bad: $(RTL_FILES) $(MACRO_MODEL) $(XCHECK_BENCH) $(ICG_MODEL) scripts/reset_xcheck.py \
+reset-xcheck-bad: $(XCHECK_RTL) $(MACRO_MODEL) $(XCHECK_BENCH) $(ICG_MODEL) scripts/reset_xcheck.py \
 		$(wildcard tests/cases/xcheck/*.txt)
 	rm -rf $(XCHECK_DIR)/bad
 	@test -n "$(wildcard tests/cases/xcheck/*.txt)" || { echo "reset X check: no bad cases"; exit 1; }
 	@for case in $(basename $(notdir $(wildcard tests/cases/xcheck/*.txt))); do \
 	  mkdir -p $(XCHECK_DIR)/bad/$$case; \
 	  $(PYTHON) scripts/reset_xcheck.py --case tests/cases/xcheck/$$case.txt --out $(XCHECK_DIR)/bad/$$case/rtl \
-	    $(RTL_FILES) || exit 1; \
+	    $(XCHECK_RTL) || exit 1; \
 	  $(call run_reset_xcheck,$(XCHECK_DIR)/bad/$$case,$(RTL_SIMULATE),$(ICG_MODEL) $(MACRO_MODEL) \
-	    $$(for file in $(RTL_FILES); do echo $(XCHECK_DIR)/bad/$$case/rtl/$$(basename $$file); done)); \
+	    $$(for file in $(XCHECK_RTL); do echo $(XCHECK_DIR)/bad/$$case/rtl/$$(basename $$file); done)); \
 	  if [ "$$(cat $(XCHECK_DIR)/bad/$$case/status)" = 1 ] && grep -q "^ERROR.*XCHECK FAIL" $(XCHECK_DIR)/bad/$$case/sim.log; then \
 	    grep -E "^[a-z_ ]+: [1-9][0-9]* bad cycles" $(XCHECK_DIR)/bad/$$case/sim.log; \
 	    echo "reset X check: $$case caught"; \
