@@ -8,27 +8,39 @@ These notes cover what the core and the chip need to place, connect, time and te
 Views
 -----
 
-The hand-off is the Vt recovery ECO of the closed design. ``make eco-views`` builds its views from the ECO database
-into ``build/eco/views/`` (``make views`` builds the same set from the closed design into ``build/views/``), and no
-view is committed:
+The hand-off is release 1.1, the INT8 range ECO on the database of release 1.0 (the Vt recovery ECO of the closed
+design). ``make eco-int8-views`` builds its views into ``build/eco_int8/views/``. ``make eco-views`` and ``make
+views`` build the same set from release 1.0 and from the closed design, and no view is committed:
 
-=============================  ==============================================================================
-View                           Contents
-=============================  ==============================================================================
-``acc_slice.gds``              the layout, with empty ``fakeregfile_128x64`` cells, since the kit's SRAM
-                               abstract has no layout and the chip's own SRAM layout must fill them
-``acc_slice.lef``              the abstract: 159.84 x 79.92 um, 417 signal pins and VDD and VSS on M9, M1 to M7
-                               blocked except within 1 um of the edge, the M8 and M9 straps as drawn
-``acc_slice_{ss,tt,ff}.lib``   timing models at each corner, each written with that corner alone
-``acc_slice.v``                the routed netlist with the scan chains
-``acc_slice.spef``             the extraction (the kit has one set of rules for every corner)
-``acc_slice.{func,shift}.sdc`` the constraints of each mode
-=============================  ==============================================================================
+==========================================  ======================================================================
+View                                        Contents
+==========================================  ======================================================================
+``acc_slice.gds``                           the layout, with empty ``fakeregfile_128x64`` cells, since the kit's
+                                            SRAM abstract has no layout and the chip's own SRAM layout must fill
+                                            them
+``acc_slice.lef``                           the abstract: 159.84 x 79.92 um, 417 signal pins and VDD and VSS on
+                                            M9, M1 to M7 blocked except within 1 um of the edge, the M8 and M9
+                                            straps as drawn
+``acc_slice_{ss,tt,ff}.lib``                timing models at each corner, each written with that corner alone
+``acc_slice.v``                             the routed netlist with the scan chains
+``acc_slice.spef``                          the extraction (the kit has one set of rules for every corner)
+``acc_slice_{ss,tt,ff}.{func,shift}.sdc``   the constraints of each mode at each corner, in plain SDC
+==========================================  ======================================================================
 
-The ECO only swapped cell masters, so its LEF, pins and wiring are those of the closed design. Its standard cells are
-83.4% RVT, 11.9% LVT and 4.7% SLVT (31,907 cells, run r13). Cell leakage is 20.6 uW at TT on the sustained workload,
-against 62.5 uW before the ECO, and about 165 uW at SS. The SRAMs add about 1.03 mW of leakage at TT, an estimate from
-their typical-only view.
+The SDC views need nothing but the views and the kit's libraries. Each holds the clock, its uncertainties, the
+derates (with the SRAM's own), the case analysis of ``scan_en`` and every port delay with its reference written
+out. The array port counts from the clock pin. The command, drain, reset and scan ports count from the clock pin of
+the register nearest the mean clock arrival, which is another register at each corner, so there is one file per
+corner. ``make views`` reads each file in a plain timing session and requires every endpoint's and input port's
+slack to equal that of the project's own constraints within 0.5 ps. In shift mode ``scan_en`` holds every clock
+gate's SE pin at 1, and OpenSTA then passes no rising edge through the kit's ``ICGx1`` unless the ``when``
+condition of its falling arc is taken out of the Liberty (``make views`` reads such copies of the sequential
+libraries). The core's timer must do the same, or the slice's gated registers are left untimed in shift mode.
+
+The 1.1 ECO added 58 cells and moved none, so its LEF and pins are those of release 1.0. Its standard cells are
+83.2% RVT, 12.0% LVT and 4.8% SLVT (31,962 cells, run r15). Cell leakage is about 20.5 uW at TT without a workload,
+against 62.5 uW on the workload before the Vt recovery, and about 166 uW at SS. The SRAMs add about 1.03 mW of
+leakage at TT, an estimate from their typical-only view.
 
 Every timing model carries the block's on-chip-variation derates at its corner, as the block's own analysis applies
 them. The delay arcs for late arrival carry 1.05, the arcs for early arrival (those with an ``sdf_cond``) carry 0.95,
@@ -38,6 +50,16 @@ uncertainty, which the models leave out. The model writer applies the derates to
 written without them on the delay arcs and then scaled by the ratio measured for each arc in the same session;
 ``make views`` checks each model's port arcs against the block's own timing at that corner (2% or 2 ps). The models' area is the cell area
 (7,336 um2), not the footprint, and ``clk`` is a signal pin in the LEF.
+
+Software
+--------
+
+Release 1.1 gives SET_MODE bit 2 a meaning: set, it saturates INT8 results to ``[-127, 127]``, so a result of -128
+(``0xFF80``) drains as -127 (``0xFF81``). Release 1.0 ignored the bit, so software written for it may leave any value
+there, and must be changed to write it as 0 to keep 1.0's results. No status or error shows the difference. From
+1.1 on, every unlisted bit of a packet must be written 0 and reserved opcodes must not be sent. Reset clears the bit in the
+staging copy, like the other SET_MODE fields. The tile and drain copies are not reset, because every tile loads them
+again (interface specification, sections Packet formats, Reset and Changes from release 1.0).
 
 Pins and edges
 --------------
@@ -54,8 +76,8 @@ Ports                                Edge     Layer        Order
 ``cmd_valid``, ``cmd_data``,
 ``cmd_ready``
 ``clk``                              west     M6           middle of the west edge
-``rst_n``, ``scan_en``, ``scan_in``,  west     M4           chains 0 to 3 south of the macro band, 4 to 7 north
-``scan_out``
+``rst_n``, ``scan_en``,              west     M4           chains 0 to 3 south of the macro band, 4 to 7 north
+``scan_in``, ``scan_out``
 VDD, VSS                             top      M9           straps over the whole block
 ===================================  =======  ===========  =====================================================
 
@@ -101,7 +123,7 @@ Reset and test
 --------------
 
 ``rst_n`` is synchronous and needs one cycle low at least. The slice registers it twice, so the three handshake
-outputs stay idle for three cycles after its last low sample. ``scan_en`` high shifts eight chains of 877 or 878 flops
+outputs stay idle for three cycles after its last low sample. ``scan_en`` high shifts eight chains of 879 or 880 flops
 from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz. The chains are ordered by clock gate, so a chain's polarity
 and its flops follow the layout; the routed netlist's chains are traced by ``scripts/scan_shift.py`` for a tester's
 patterns. ``scan_out`` is low while ``scan_en`` is low. The clock gates open while

@@ -1,12 +1,48 @@
-Accumulator memory slice: release 1.0
-=====================================
+Accumulator memory slice: releases
+==================================
+
+Release 1.1
+-----------
+
+Release 1.1 adds SET_MODE bit 2, the symmetric INT8 range ``[-127, 127]``, as a functional ECO on the routed
+database of release 1.0 (run r15). Nothing else changes at the ports, in the packet formats or in the latency.
+Software written for 1.0 must write bit 2 as 0 to keep 1.0's results, and from 1.1 on every unlisted bit must be
+written 0 and reserved opcodes must not be sent (interface specification, section Changes from release 1.0).
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+RTL and test change             ``eco/int8_range.patch``, applied by make to a copy in ``build/eco_int8/src``
+Netlist ECO                     ``eco/int8_eco.tcl`` with ``int8_edits.tcl``, built by ``make eco-int8``
+                                into ``build/eco_int8`` from the release 1.0 database
+Hand-off views                  built by ``make eco-int8-views`` into ``build/eco_int8/views``: GDS, LEF,
+                                netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC of both modes at
+                                each corner
+Sign-off configuration          ``signoff/acc_slice_eco_int8.toml``, with ``design_int8.json``
+==============================  ==========================================================================
+
+The ECO adds 17 flops, 36 gates and 5 scan chain end buffers, removes 3 buffers of dropped scan links, reconnects 36
+cells and swaps the Vt of 49 cells for setup. No cell of release 1.0 moved. Sign-off gives setup slack +12.8 ps at
+SS and hold slack +6.3 ps at FF, as for 1.0, and 51.99 mW at TT on the sustained workload. The standard cells are
+83.2% RVT and 4.8% SLVT. eqcheck proves the ECO netlist equal to the patched RTL.
+
+The SDC views now stand alone. They are written resolved for each mode at each corner, because the reference
+register of the command, drain, reset and scan budgets is the one nearest the mean clock arrival, which differs by
+corner. In shift mode, a timer must let a clock edge through a clock gate whose SE pin is held at 1, which the kit's
+Liberty prevents in OpenSTA (integration notes, section Views).
+
+Open in 1.1, in addition to the items of 1.0 below: the router moved 9 nets that the ECO did not change (on M1 to
+M5), and the new nets use M6 and M7, so the ECO holds only V7 to M9 unchanged.
+
+Release 1.0
+-----------
 
 Release 1.0 is the Vt recovery ECO of the closed ``acc_slice`` layout, with its hand-off views. Both the closed
 design (run r12) and the ECO (run r13) pass sign-off with the targets of the specification unchanged, and ``make
 signoff`` rebuilds and judges both from a clean checkout.
 
 Contents
---------
+~~~~~~~~
 
 ==============================  ==========================================================================
 Item                            Where
@@ -23,7 +59,7 @@ Run records                     ``runs/``
 ==============================  ==========================================================================
 
 Measured at release
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` gave ``SIGNOFF PASS`` on both configurations, and ``make signoff`` from a clean checkout
 rebuilt and passed both with every own check (run r14).
@@ -34,7 +70,7 @@ draws 52.1 mW at TT on that workload. DRC, the router and LVS are clean, and no 
 design.
 
 Estimates
----------
+~~~~~~~~~
 
 Every SRAM figure is an estimate, because the kit's SRAM abstract has a typical view only: the SRAMs' power and
 leakage (37.7 mW and 1.03 mW at TT), the timing of paths into and out of them (derated by 10% to allow for it), and
@@ -43,7 +79,7 @@ state-independent figures without a workload. The GDS holds empty SRAM cells, wh
 fill.
 
 Open
-----
+~~~~
 
 No check fails, so no pending list exists. These are known and left:
 

@@ -3,7 +3,7 @@ Layout runs
 
 One row for each layout run that decided something. WNS and TNS are setup slack at the SS corner (with an ideal clock
 before the tree), hold is at the FF corner once a tree exists, and area is the placed standard-cell area without taps
-and fill. Rows r02 to r07 share one record, as do r11 and r12. Row r13 is the Vt recovery ECO on the layout of r12.
+and fill. Rows r02 to r07 share one record, as do r11 and r12. Row r13 is the Vt recovery ECO on the layout of r12, and row r15 the INT8 range ECO on the layout of r13.
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -18,4 +18,5 @@ r11  89080bc         sign-off   +17.7      0          +4.3       0         0    
 r12  934db2a         sign-off   +17.7      0          +2.8       0         0        5,061        r12_scan_order.rst
 r13  934db2a         ECO        +12.8      0          +6.3       0         0        5,061        r13_vt_recovery.rst
 r14  2090deb         release    +12.8      0          +6.3       0         0        5,061        r14_release.rst
+r15  73b01a9         ECO        +12.8      0          +6.3       0         0        5,071        r15_int8_range.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

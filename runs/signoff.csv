@@ -29,3 +29,18 @@ acc_slice_eco,setup_slack_ns,0.012777
 acc_slice_eco,synth_cells,27370
 acc_slice_eco,timed_endpoints,29710
 acc_slice_eco,wire_length_um,154293
+acc_slice_eco_int8,bench_drain_cycles,256
+acc_slice_eco_int8,bench_small_tile_stall_cycles,21
+acc_slice_eco_int8,bench_stall_cycles,0
+acc_slice_eco_int8,cell_area_um2,5071.06
+acc_slice_eco_int8,core_area_um2,12093.2
+acc_slice_eco_int8,die_area_um2,12774.4
+acc_slice_eco_int8,excepted_endpoints,0
+acc_slice_eco_int8,exceptions,2
+acc_slice_eco_int8,hold_slack_ns,0.006321
+acc_slice_eco_int8,period_ns,1.176
+acc_slice_eco_int8,power_mw,51.9912
+acc_slice_eco_int8,setup_slack_ns,0.012786
+acc_slice_eco_int8,synth_cells,27513
+acc_slice_eco_int8,timed_endpoints,29778
+acc_slice_eco_int8,wire_length_um,155092

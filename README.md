@@ -8,47 +8,54 @@ hardened as one ASAP7 macro at 850 MHz and placed 64 times on the chip.
 ![Routed layout](doc/routed.png)
 
 The closed design is hardened with an LVT base, and a Vt recovery ECO then swaps cells to RVT on the routed database
-without moving a cell or a wire. The ECO's database is the hand-off. The map shows its cells by Vt (RVT blue, LVT
+without moving a cell or a wire (release 1.0). Release 1.1 adds the symmetric INT8 range (SET_MODE bit 2) as a
+functional ECO on that database, and its database is the hand-off. The map shows its cells by Vt (RVT blue, LVT
 orange, SLVT red), with the SRAMs in grey:
 
 ![Vt map of the ECO](doc/vt_eco.png)
 
 ## Status
 
-Figures from commit `934db2a`: run r12 is the closed design (`runs/r12_scan_order.rst`) and run r13 its Vt recovery
-ECO (`runs/r13_vt_recovery.rst`). Sign-off gave `SIGNOFF PASS acc_slice: 28 passed` and
-`SIGNOFF PASS acc_slice_eco: 29 passed`, and the project's own checks passed on both layouts. This is a block of one
-level, so its flat timing is its own timing.
+Figures from commit `934db2a` for the closed design (run r12, `runs/r12_scan_order.rst`) and release 1.0, its Vt
+recovery ECO (run r13, `runs/r13_vt_recovery.rst`), and from commit `73b01a9` for release 1.1, the INT8 range ECO
+(run r15, `runs/r15_int8_range.rst`). Sign-off gave `SIGNOFF PASS acc_slice: 28 passed`,
+`SIGNOFF PASS acc_slice_eco: 29 passed` and `SIGNOFF PASS acc_slice_eco_int8: 29 passed` (the run that wrote its
+first rows of `runs/signoff.csv`). The project's own checks passed
+on all three layouts. This is a block of one level, so its flat timing is its own timing.
 
 RTL freeze: the RTL is frozen at commit `db4fad3` (27,378 synthesized cells, 6,347 um2 with the macros), and the
 outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 um and a core of 155.52 x 77.76 um.
-Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical.
+Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical. Release 1.1 changes
+the RTL only through `eco/int8_range.patch`, applied to a copy.
 
-| Target | Specification | Closed design (r12) | Vt recovery ECO (r13) |
-|---|---|---|---|
-| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps |
-| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps |
-| Array, command, drain budgets | 765, 530, 470 ps | met | met |
-| Scan shift mode | 100 MHz | setup slack +5.4 ns | +5.4 ns |
-| Outline | 2:1, 53% starting utilization, die at most 12,774.5 um2 | 159.84 x 79.92 um (12,774.4 um2), core 155.52 x 77.76 um | unchanged |
-| Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 | unchanged |
-| Static IR drop | 3% per rail | 0.66% | 0.66% |
-| SLVT share | at most 28% of cells | 9.4% | 4.7% |
-| RVT share | at least 35% after the ECO | 0% | 83.4% |
-| Cell leakage at TT (workload) | recovered by the ECO | 62.5 uW | 20.6 uW |
-| Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW |
-| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized |
-| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same |
-| DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass |
-| Frozen against the closed design | ports, pins, outline, logic, placement, clock tree | | unchanged, and every layer's wires |
-| Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same |
+| Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) |
+|---|---|---|---|---|
+| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps | +12.8 ps |
+| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps | +6.3 ps |
+| Array, command, drain budgets | 765, 530, 470 ps | met | met | met |
+| Scan shift mode | 100 MHz | setup slack +5.4 ns | +5.4 ns | +5.4 ns |
+| Outline | 2:1, 53% starting utilization, die at most 12,774.5 um2 | 159.84 x 79.92 um (12,774.4 um2), core 155.52 x 77.76 um | unchanged | unchanged |
+| Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 | unchanged | unchanged |
+| Static IR drop | 3% per rail | 0.66% | 0.66% | 0.66% |
+| SLVT share | at most 28% of cells | 9.4% | 4.7% | 4.8% |
+| RVT share | at least 35% after the ECO | 0% | 83.4% | 83.2% |
+| Cell leakage at TT | recovered by the ECO | 62.5 uW (workload) | 20.6 uW (workload) | 20.5 uW (no workload) |
+| Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW | 51.99 mW |
+| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized | 58 added, 3 removed, 49 resized, 0 moved |
+| Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same | same |
+| DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| Frozen | against the released layout | | ports, pins, outline, logic, placement, clock tree, every layer | ports, pins, pin order, outline, placement, clock tree, netlist with each change listed, V7 to M9 |
+| Equivalence | ECO netlist equal to its RTL | eqcheck, placed netlist | sign-off equiv | eqcheck and sign-off equiv against the patched RTL |
+| Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same | 100%, 93% and 100% on the patched RTL and testbench |
 
 Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
 `make signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes,
-gave both `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0 contains.
+gave both `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0 and 1.1 contain.
 
-The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power and in the
-timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so it is an estimate. No item is open, so `signoff/pending` and `tb/pending` do not exist.
+Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
+unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
+and in the timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so it is an estimate. No
+check fails, so `signoff/pending` and `tb/pending` do not exist.
 
 ## Documents
 
@@ -58,7 +65,7 @@ timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so 
 | `doc/interface.rst` | ports, packets, ordering and hazard outcomes, arithmetic, reset: what is seen at the ports |
 | `doc/design_review.rst` | the review findings and the test or run that covers each |
 | `doc/integration.rst` | pins, timing, reset, test and power for chip integration, and the hand-off views |
-| `doc/release.rst` | what release 1.0 contains, what is an estimate and what is open |
+| `doc/release.rst` | what releases 1.0 and 1.1 contain, what is an estimate and what is open |
 | `tb/README.rst` | the testbench runs |
 | `tests/README.rst` | the arithmetic vectors and the model check |
 | `runs/` | the table of layout runs and a record of each run that decided something |
@@ -70,7 +77,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs sign-off's lock, d
 reference model against the arithmetic vectors, the assertions from random starts and on planted faults, the flow
 from synthesis through placement with its constraint, layout and floorplan checks, the equivalence of the placed
 netlist with the RTL, sign-off's early checks on the placed DEF, and then the flow to GDS and the Vt recovery ECO,
-whose timing must stay met in every mode at every corner. Every result is rebuilt from committed files into `build/`.
+whose timing must stay met in every mode at every corner. Last come the INT8 range ECO with the equivalence of its
+netlist, the planted wrong patch, the model check and the release 1.0 testbench on the patched copy, and sign-off's
+function checks on the patched RTL and testbench. Every result is rebuilt from committed files into `build/`.
 
 Required tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off), Verilator,
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Python 3 with numpy, and the synthesis, layout,
@@ -84,7 +93,10 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make route-views` | routed DEF, GDS, netlist, SPEF, timing and clock reports and the picture |
 | `make eco` | the Vt recovery ECO on the routed layout, with its timing before and after, in `build/eco` |
 | `make eco-views` | the hand-off views from the ECO database in `build/eco/views` |
-| `make signoff` | both whole sign-off runs (closed design and ECO), each followed by the own checks |
+| `make eco-int8` | the INT8 range ECO on the release 1.0 database, with timing before and after and its equivalence, in `build/eco_int8` |
+| `make eco-int8-views` | the release 1.1 hand-off views in `build/eco_int8/views` |
+| `make eco-int8-checks` | scan shift, reset, Vt, floorplan and views checks on the INT8 ECO, its function checks and the planted wrong patch |
+| `make signoff` | the three whole sign-off runs (closed design, release 1.0 and release 1.1), each followed by the own checks |
 | `make profile` | hold cells by cause, slack histograms and Vt mix of a routed layout |
 | `make model-check` | reference model against `tests/cases` |
 | `make vectors` | regenerates `tests/cases` from `tests/gen_vectors.py` |
