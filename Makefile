@@ -137,8 +137,15 @@ include tests/assertions.mk
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
+# The same on the patched RTL and testbench of the INT8 range ECO
+.PHONY: signoff-function-int8
+signoff-function-int8: $(INT8_SRC)/applied
+	signoff run signoff/acc_slice_eco_int8.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out $(BUILD)/signoff/function_int8
+
 # The README's test command
-ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco
+ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco \
+	eco-int8 eco-int8-function eco-int8-fault signoff-function-int8
 
 # Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
 include tools/checks.mk
@@ -159,19 +166,22 @@ include scripts/profile.mk
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/acc_slice_eco
+SIGNOFF_INT8_OUT := $(BUILD)/signoff/acc_slice_eco_int8
 
-signoff: route-views eco
+signoff: route-views eco eco-int8
 	status=0; \
 	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/acc_slice_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/acc_slice_eco_int8.toml -j 8 --out $(SIGNOFF_INT8_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-int8-checks || status=1; \
 	exit $$status
 
 own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
 	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
-	$(MAKE) --no-print-directory test-floorplan-check test-clock-check views test-views-check
+	$(MAKE) --no-print-directory $(VIEW_JOBS) test-floorplan-check test-clock-check views test-views-check
 
 # ---------------------------------------------------------------------------------------------------------------
 # Hand-off views for chip integration
@@ -188,6 +198,9 @@ VIEW_GDS ?= $(FLOW_OUT)/final.gds
 VIEW_ROUTE_TIMING ?= $(FLOW_OUT)/route_timing.rpt
 VIEW_CLOCK_REPORT ?= $(FLOW_OUT)/clock.rpt
 VIEWS_DIR ?= $(BUILD)/views
+
+# The views take some thirty sessions of about a minute each, so they run six at a time on two threads each
+VIEW_JOBS := -j 6 THREADS=2
 
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SLOW_LIBS)

@@ -87,7 +87,7 @@ ECO_VIEWS = VIEWS_DIR=$(ECO_DIR)/views VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_
 .PHONY: eco-views eco-checks
 
 eco-views: eco $(ECO_DIR)/route_timing.rpt $(ECO_DIR)/clock.rpt
-	$(MAKE) --no-print-directory views test-views-check $(ECO_VIEWS)
+	$(MAKE) --no-print-directory $(VIEW_JOBS) views test-views-check $(ECO_VIEWS)
 
 eco-checks: eco
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/final.v \

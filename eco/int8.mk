@@ -164,7 +164,7 @@ INT8_VIEWS = VIEWS_DIR=$(INT8_DIR)/views VIEW_ODB=$(INT8_RESULTS)/6_final.odb VI
 	VIEW_ROUTE_TIMING=$(INT8_DIR)/route_timing.rpt VIEW_CLOCK_REPORT=$(INT8_DIR)/clock.rpt
 
 eco-int8-views: eco-int8 $(INT8_DIR)/route_timing.rpt $(INT8_DIR)/clock.rpt
-	$(MAKE) --no-print-directory views test-views-check $(INT8_VIEWS)
+	$(MAKE) --no-print-directory $(VIEW_JOBS) views test-views-check $(INT8_VIEWS)
 
 eco-int8-checks: eco-int8 eco-int8-function eco-int8-fault
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(INT8_DIR)/final.def CHECK_NETLIST=$(INT8_DIR)/final.v \
