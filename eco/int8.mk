@@ -166,7 +166,19 @@ INT8_VIEWS = VIEWS_DIR=$(INT8_DIR)/views VIEW_ODB=$(INT8_RESULTS)/6_final.odb VI
 eco-int8-views: eco-int8 $(INT8_DIR)/route_timing.rpt $(INT8_DIR)/clock.rpt
 	$(MAKE) --no-print-directory $(VIEW_JOBS) views test-views-check $(INT8_VIEWS)
 
-eco-int8-checks: eco-int8 eco-int8-function eco-int8-fault
+# The frozen table's except list must name exactly the cells that the ECO changed, and fails with one name dropped
+.PHONY: eco-int8-except
+eco-int8-except: $(INT8_RESULTS)/6_1_fill.odb eco/frozen_except.py signoff/acc_slice_eco_int8.toml
+	$(PYTHON) eco/frozen_except.py $(INT8_DIR)/work/changes.txt --check signoff/acc_slice_eco_int8.toml
+	@mkdir -p $(INT8_DIR)/bad
+	@sed '0,/^  "g_lane\[0\].u_lane.entry_range$$_DFF_P_",$$/{//d}' signoff/acc_slice_eco_int8.toml > $(INT8_DIR)/bad/except.toml
+	@! cmp -s signoff/acc_slice_eco_int8.toml $(INT8_DIR)/bad/except.toml
+	@if $(PYTHON) eco/frozen_except.py $(INT8_DIR)/work/changes.txt --check $(INT8_DIR)/bad/except.toml \
+	  > $(INT8_DIR)/bad/except.log; then cat $(INT8_DIR)/bad/except.log; echo "except check: dropped name missed"; exit 1; \
+	elif grep -q "^FAIL not listed under except: g_lane\[0\].u_lane.entry_range" $(INT8_DIR)/bad/except.log; then \
+	  echo "except check: dropped name caught"; else cat $(INT8_DIR)/bad/except.log; exit 1; fi
+
+eco-int8-checks: eco-int8 eco-int8-function eco-int8-fault eco-int8-except
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(INT8_DIR)/final.def CHECK_NETLIST=$(INT8_DIR)/final.v \
 	  CHECKS_DIR=$(INT8_DIR)/checks VT_RVT_FLOOR=35 XCHECK_RTL="$(INT8_RTL)"
 	$(CHECK_FLOORPLAN) --def $(INT8_DIR)/final.def --settings flow/config.mk --netlist $(INT8_DIR)/synth/acc_slice.v
