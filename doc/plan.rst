@@ -263,3 +263,17 @@ The RTL is frozen at commit ``db4fad3``. Its synthesis has 27,378 cells (7,018 r
 6,347 um2 including 2,247 um2 of macros, which at 53% starting utilization gives a core of 155.52 x 77.76 um in a die
 of 159.84 x 79.92 um. That outline is now fixed in the layout settings. A later RTL change needs a reason from a
 report, a review or a failing test.
+
+Release 1.1: INT8 range ECO
+---------------------------
+
+SET_MODE bit 2 selects the symmetric INT8 range, and it is added as a functional ECO on the routed database of
+release 1.0, so the RTL above stays frozen and the change is a patch applied to a copy. Only result bit 0 changes,
+from ``0xFF80`` to ``0xFF81``, so the netlist change sits at each lane's result register and reads the low byte at
+its D pins. The requantizer's cone is not copied. The estimate was 17 flops (a staging flop, two tile and two drain
+copies, three lane stages in each of four lanes), 36 gates (five a lane at the result, two inverters a lane between
+the stages, eight for staging, copies and the lane select), a buffer at each chain end that moves (8 at most) and up
+to 19 hold cells, 80 cells in all. New flops join the released scan order within their own clock gate's group, and
+the order is cut again into eight chains by the released rule, so each chain holds 879 or 880 flops. New cells are
+RVT. The two gate levels behind the result bus cost setup on bit 0, which is won back by Vt swaps on the result paths
+alone, so that no endpoint falls below the released layout's worst slack (run r15).
