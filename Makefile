@@ -137,12 +137,6 @@ include tests/assertions.mk
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-# The same on the patched RTL and testbench of the INT8 range ECO
-.PHONY: signoff-function-int8
-signoff-function-int8: $(INT8_SRC)/applied
-	signoff run signoff/acc_slice_eco_int8.toml --only lock,design,bench,coverage,mutants -j 8 \
-	  --out $(BUILD)/signoff/function_int8
-
 # The README's test command
 ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco \
 	eco-int8 eco-int8-function eco-int8-fault signoff-function-int8

@@ -24,6 +24,12 @@ $(INT8_SRC)/applied: $(STAMPS)/int8_source.sha256
 
 eco-int8-source: $(INT8_SRC)/applied
 
+# Sign-off's function checks on the patched RTL and testbench
+.PHONY: signoff-function-int8
+signoff-function-int8: $(INT8_SRC)/applied
+	signoff run signoff/acc_slice_eco_int8.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out $(BUILD)/signoff/function_int8
+
 # Synthesis of the patched RTL, for the equivalence of sign-off
 $(INT8_DIR)/synth/acc_slice.v: $(INT8_SRC)/applied $(SDC_FUNC) tools/synth.tcl flow/cells.mk
 	$(call synthesize,$(INT8_DIR)/synth,$(INT8_RTL))
