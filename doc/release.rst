@@ -26,6 +26,9 @@ cells and swaps the Vt of 49 cells for setup. No cell of release 1.0 moved. Sign
 SS and hold slack +6.3 ps at FF, as for 1.0, and 51.99 mW at TT on the sustained workload. The standard cells are
 83.2% RVT and 4.8% SLVT. eqcheck proves the ECO netlist equal to the patched RTL.
 
+``signoff run --release`` gave ``SIGNOFF PASS`` on the INT8 configuration, and ``make signoff`` from a clean
+checkout rebuilt the three layouts and passed all three configurations with every own check (run r16).
+
 The SDC views now stand alone. They are written resolved for each mode at each corner, because the reference
 register of the command, drain, reset and scan budgets is the one nearest the mean clock arrival, which differs by
 corner. In shift mode, a timer must let a clock edge through a clock gate whose SE pin is held at 1, which the kit's

@@ -19,4 +19,5 @@ r12  934db2a         sign-off   +17.7      0          +2.8       0         0    
 r13  934db2a         ECO        +12.8      0          +6.3       0         0        5,061        r13_vt_recovery.rst
 r14  2090deb         release    +12.8      0          +6.3       0         0        5,061        r14_release.rst
 r15  73b01a9         ECO        +12.8      0          +6.3       0         0        5,071        r15_int8_range.rst
+r16  6af9764         release    +12.8      0          +6.3       0         0        5,071        r16_release_1_1.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -50,7 +50,10 @@ the RTL only through `eco/int8_range.patch`, applied to a copy.
 
 Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
 `make signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes,
-gave both `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0 and 1.1 contain.
+gave both `SIGNOFF PASS` lines and passed every own check. Release 1.1 (run r16, `runs/r16_release_1_1.rst`):
+`signoff run --release` passed on the INT8 configuration (`SIGNOFF PASS acc_slice_eco_int8: 30 passed`), and
+`make signoff` in a fresh clone of commit `6af9764` rebuilt all three layouts and their views in 44 minutes, gave all
+three `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0 and 1.1 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
