@@ -81,7 +81,7 @@ E2   serious  Stitching the 17 new flops into the nearest chains leaves    Each 
               clock gates bring back hold cells.                           the scan inputs at insertions and moved cut points, and the  (``make eco-int8-checks``),
                                                                            chain output gates, are reconnected, and each is listed      hold cells by cause in r15
                                                                            under ``except``.
-E3   serious  Only result bit 0 changes (``0xFF80`` to ``0xFF81``), and    The change is written by hand at each lane's result          eqcheck of the ECO netlist
+E3   serious  Only result bit 0 changes (``0xFF80`` to ``0xFF81``), and    The change is written by hand at each lane's result          equivalence of ECO netlist
               copying that bit's fan-in cone would duplicate most of the   register: bit 0 takes the old input OR (range AND INT tile   (``make eco-int8``),
               requantizer on lanes that have 10 to 20 ps of setup slack.   AND low byte ``0x80``), five cells a lane, with the          sign-off equiv and the
                                                                            configuration flops and their select logic beside it.        ``cells_added`` goal, the

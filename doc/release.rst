@@ -24,7 +24,7 @@ Sign-off configuration          ``signoff/acc_slice_eco_int8.toml``, with ``desi
 The ECO adds 17 flops, 36 gates and 5 scan chain end buffers, removes 3 buffers of dropped scan links, reconnects 36
 cells and swaps the Vt of 49 cells for setup. No cell of release 1.0 moved. Sign-off gives setup slack +12.8 ps at
 SS and hold slack +6.3 ps at FF, as for 1.0, and 51.99 mW at TT on the sustained workload. The standard cells are
-83.2% RVT and 4.8% SLVT. eqcheck proves the ECO netlist equal to the patched RTL.
+83.2% RVT and 4.8% SLVT. The equivalence check proves the ECO netlist equal to the patched RTL.
 
 ``signoff run --release`` gave ``SIGNOFF PASS`` on the INT8 configuration, and ``make signoff`` from a clean
 checkout rebuilt the three layouts and passed all three configurations with every own check (run r16).

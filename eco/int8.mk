@@ -111,7 +111,7 @@ $(INT8_DIR)/wires.txt: $(INT8_DIR)/final.def $(ECO_DIR)/final.def $(INT8_RESULTS
 
 eco-int8: $(INT8_DIR)/final.def $(INT8_DIR)/final.v $(INT8_DIR)/final.spef $(INT8_DIR)/final.gds $(INT8_DIR)/changes.png \
 	$(INT8_DIR)/synth/acc_slice.v $(INT8_DIR)/routed.png $(INT8_DIR)/wires.txt $(INT8_DIR)/timing.txt \
-	$(INT8_DIR)/eqcheck/passed
+	$(INT8_DIR)/equivalence/passed
 
 # Timing before and after, each corner and mode in a session of its own
 INT8_TIMING := $(foreach state,before after,$(foreach corner,$(ECO_CORNERS),$(foreach mode,func shift,\
@@ -137,9 +137,9 @@ eco-int8-timing: $(INT8_DIR)/timing.txt
 $(eval $(call routed_reports,$(INT8_DIR),$(INT8_RESULTS)/6_final.odb,$(INT8_DIR)/final.def,$(INT8_DIR)/final.spef))
 
 # The ECO netlist against the patched RTL
-$(INT8_DIR)/eqcheck/passed: $(INT8_RESULTS)/6_final.odb $(INT8_DIR)/synth/acc_slice.v tools/eqcheck_job.yaml \
+$(INT8_DIR)/equivalence/passed: $(INT8_RESULTS)/6_final.odb $(INT8_DIR)/synth/acc_slice.v tools/eqcheck_job.yaml \
 		tools/eqcheck_netlist.tcl
-	$(call prove_equivalence,$(INT8_DIR)/eqcheck,$(INT8_RESULTS)/6_final.odb,$(INT8_RTL),$(INT8_DIR)/synth/stages)
+	$(call prove_equivalence,$(INT8_DIR)/equivalence,$(INT8_RESULTS)/6_final.odb,$(INT8_RTL),$(INT8_DIR)/synth/stages)
 	touch $@
 
 # A planted wrong patch, lane 3 left at the old bound, must fail the equivalence and the 1.1 testbench
@@ -157,7 +157,7 @@ $(INT8_FAULT)/netlist.v: $(RELEASED_ODB) eco/int8_netlist.tcl eco/int8_procs.tcl
 	  || (tail -30 $(INT8_FAULT)/netlist.log; exit 1)
 
 eco-int8-fault: $(INT8_FAULT)/netlist.v $(INT8_DIR)/synth/acc_slice.v $(INT8_SRC)/applied $(GATE_MODELS)
-	$(call prove_inequivalence,$(INT8_FAULT)/eqcheck,$(INT8_FAULT)/netlist.odb,$(INT8_RTL),$(INT8_DIR)/synth/stages)
+	$(call prove_inequivalence,$(INT8_FAULT)/equivalence,$(INT8_FAULT)/netlist.odb,$(INT8_RTL),$(INT8_DIR)/synth/stages)
 	$(ASSERTION_TIMEOUT) $(GATE_SIMULATE) --top acc_slice_tb $(addprefix $(INT8_SRC)/,$(INT8_BENCH_FILES)) \
 	  $(INT8_FAULT)/netlist.v $(GATE_MODELS) +test=range_edges > $(INT8_FAULT)/bench.log 2>&1; \
 	if grep -q "BENCH FAIL.*lane 3: expected ff81, got ff80" $(INT8_FAULT)/bench.log; then \

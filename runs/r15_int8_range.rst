@@ -116,13 +116,12 @@ grew from 15 to 118 um where reused links now reach flops further away (not trac
 Equivalence and tests
 ---------------------
 
-eqcheck proves the ECO netlist equal to the patched RTL (``Verdict: EQUIVALENT (exit 0)``, scan_en held at 0, from
-reset), and sign-off's equiv and rtl checks pass against the synthesized patched RTL. The 1.1 testbench passes its
+The equivalence check proves the ECO netlist equal to the patched RTL (scan_en held at 0, from reset), and sign-off's equiv and rtl checks pass against the synthesized patched RTL. The 1.1 testbench passes its
 twelve runs on the patched RTL and, in sign-off's gatesim, on the synthesized and the ECO netlists. The release 1.0
 testbench with SET_MODE bit 2 written 0 (``eco/tb_1_0_range_clear.patch``) passes its twelve runs on the patched RTL.
 The reference model of the patched copy matches all 41,143 vectors. The planted wrong patch
-(``tests/cases/int8/wrong_lane.patch``, lane 3 at the old bound) is refuted by eqcheck (``NOT-EQUIVALENT (exit 1)``)
-and fails the 1.1 testbench on its netlist (``lane 3: expected ff81, got ff80``). Mutants and coverage on the patched
+(``tests/cases/int8/wrong_lane.patch``, lane 3 at the old bound) is refuted by the equivalence check, which finds a
+difference, and fails the 1.1 testbench on its netlist (``lane 3: expected ff81, got ff80``). Mutants and coverage on the patched
 copy pass in sign-off. The scan shift simulation (eight chains, 879 or 880 flops, every bit right), the four-state
 reset check on the patched RTL and the ECO netlist, and the floorplan check pass on the ECO database.
 

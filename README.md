@@ -45,7 +45,7 @@ the RTL only through `eco/int8_range.patch`, applied to a copy.
 | Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same | same |
 | DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | Frozen | against the released layout | | ports, pins, outline, logic, placement, clock tree, every layer | ports, pins, pin order, outline, placement, clock tree, netlist with each change listed, V7 to M9 |
-| Equivalence | ECO netlist equal to its RTL | eqcheck, placed netlist | sign-off equiv | eqcheck and sign-off equiv against the patched RTL |
+| Equivalence | ECO netlist equal to its RTL | equivalence check, placed netlist | sign-off equiv | equivalence check and sign-off equiv against the patched RTL |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same | 100%, 93% and 100% on the patched RTL and testbench |
 
 Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
