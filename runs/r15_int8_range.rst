@@ -61,8 +61,9 @@ M5     1
 =====  ===========
 
 Sign-off's frozen check saw new vias on V5 and V6 and new wires on M6 and M7 (long new nets to the chain output
-gates), so ``[frozen]`` names V7 to V9, M8 and M9 as unchanged. Holding the 9 neighbours by routing the changed nets
-in a scratch session with every other net made special was not tried.
+gates), so ``[frozen]`` names V7 to V9, M8 and M9 as unchanged. A trial with every other signal net marked
+``dont_touch`` before detailed routing moved the same 9 nets, so the router does not hold them that way. Holding
+them by routing the changed nets in a scratch session with every other net made special was not tried.
 
 Changes
 -------
