@@ -29,4 +29,6 @@ sign-off's function checks of the patched copy. A first CI attempt on ``6af9764`
 named the patched copy's folder before the include that defines it, which ``d769cc6`` mended. The commits after
 ``6af9764`` change that rule and the plan only, so the ``make signoff`` run above stands for them.
 
-DRC is sampled by sign-off as for 1.0 (36 of 128 windows); no extra draws were run for 1.1.
+Sign-off runs its DRC deck on 36 of the die's 128 windows. Two more draws on the INT8 ECO's GDS (``--only drc --seed
+2`` and ``--seed 3``, 36 windows each) passed as well. The draws may overlap, so at most 108 of 128 windows were
+checked.
