@@ -16,7 +16,7 @@ $(SYNTH_DIR)/acc_slice.v: $(STAMPS)/synth.sha256
 	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
 
 # Layout through OpenROAD-flow-scripts, with the synthesized netlist in place of its own synthesis
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
 
@@ -159,7 +159,7 @@ VIEW_TIMING = $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_views.tcl
 
 # Vt recovery sessions, and the flow's final report and GDS on the ECO database
 ECO_SESSION = $(LAYOUT) -threads $(THREADS) -exit -no_init
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
 
@@ -205,7 +205,7 @@ define prove_inequivalence
 endef
 
 # INT8 range ECO: the flow's final report and GDS on its database
-INT8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+INT8_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(CURDIR)/$(INT8_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
 
