@@ -17,6 +17,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
+# Layout settings, and every settings file they include. A speed grade names its own, in a build folder of its own.
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
+
 FLOORPLAN_SCRIPTS := flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
@@ -45,9 +49,9 @@ all: place-views
 # changes, so a file that is touched but not changed restarts nothing.
 STAMPS := $(BUILD)/stamps
 STAMP_SOURCES_synth = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
-STAMP_SOURCES_floorplan = $(FLOORPLAN_SCRIPTS) flow/config.mk flow/cells.mk
+STAMP_SOURCES_floorplan = $(FLOORPLAN_SCRIPTS) $(FLOW_CONFIG_FILES) flow/cells.mk
 STAMP_SOURCES_place = $(PLACE_SCRIPTS)
-STAMP_SOURCES_cts = $(CTS_SCRIPTS) $(SDC_FUNC) flow/config.mk
+STAMP_SOURCES_cts = $(CTS_SCRIPTS) $(SDC_FUNC) $(FLOW_CONFIG_FILES)
 STAMP_SOURCES_route = $(ROUTE_SCRIPTS)
 STAMP_SOURCES_finish = $(FINISH_SCRIPTS)
 
@@ -97,7 +101,8 @@ SDC_func := $(SDC_FUNC)
 SDC_shift := $(SDC_SHIFT)
 SDC_flow := $(SDC_FUNC)
 MODE_ENV_flow := FLOW_SCAN_EN_FREE=1
-FLOW_CHECKS := $(foreach mode,func shift flow,$(FLOW_OUT)/checks/$(mode).constraints) $(FLOW_OUT)/checks/layout
+FLOW_CHECK_MODES := func shift flow
+FLOW_CHECKS := $(foreach mode,$(FLOW_CHECK_MODES),$(FLOW_OUT)/checks/$(mode).constraints) $(FLOW_OUT)/checks/layout
 
 flow-checks: $(FLOW_CHECKS)
 
@@ -105,7 +110,7 @@ flow-checks: $(FLOW_CHECKS)
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(filter-out %tech_1x_201209.lef,$(LEFS))
 
 check-floorplan: $(FLOW_OUT)/placed.def $(SYNTH_DIR)/acc_slice.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/placed.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/placed.def --settings $(FLOW_CONFIG) --netlist $(SYNTH_DIR)/acc_slice.v
 
 # The check must fail on a placement whose buffer 0 macro of pair 2 is not mirrored
 test-floorplan-check:
@@ -120,8 +125,10 @@ test-floorplan-check:
 equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed DEF
+SIGNOFF_CONFIG := signoff/acc_slice.toml
+
 early-signoff: $(FLOW_OUT)/placed.def
-	signoff run signoff/acc_slice.toml --early $(FLOW_OUT)/placed.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.def --out $(BUILD)/signoff/early
 
 # Continuous integration: synthesis through placement, the flow checks, equivalence and early sign-off
 ci-flow: place-views flow-checks check-floorplan test-floorplan-check equivalence early-signoff
@@ -151,6 +158,9 @@ include eco/eco.mk
 # INT8 range ECO, release 1.1
 include eco/int8.mk
 
+# 950 MHz speed grade, release 1.2
+include g950/grade.mk
+
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 
@@ -174,7 +184,7 @@ signoff: route-views eco eco-int8
 
 own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings $(FLOW_CONFIG) --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory $(VIEW_JOBS) test-floorplan-check test-clock-check views test-views-check
 
 # ---------------------------------------------------------------------------------------------------------------

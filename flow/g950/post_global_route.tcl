@@ -1,0 +1,10 @@
+# After global routing, 950 MHz grade: the flow's repair there timed the functional mode only, so shift-mode hold
+# is repaired again on the global routes, and the guides are written afresh for the changed nets.
+
+source $::env(SHIFT_HOLD_TCL)
+global_route -start_incremental
+shift_hold_repair global_routing
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
