@@ -107,10 +107,12 @@ FLOW_CHECKS := $(foreach mode,$(FLOW_CHECK_MODES),$(FLOW_OUT)/checks/$(mode).con
 flow-checks: $(FLOW_CHECKS)
 
 # Floorplan and scan targets on the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(filter-out %tech_1x_201209.lef,$(LEFS))
+FLOORPLAN_UTILIZATION := hold
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) \
+	--lef $(filter-out %tech_1x_201209.lef,$(LEFS))
 
 check-floorplan: $(FLOW_OUT)/placed.def $(SYNTH_DIR)/acc_slice.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/placed.def --settings $(FLOW_CONFIG) --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/placed.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
 
 # The check must fail on a placement whose buffer 0 macro of pair 2 is not mirrored
 test-floorplan-check:
@@ -184,7 +186,7 @@ signoff: route-views eco eco-int8
 
 own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings $(FLOW_CONFIG) --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory $(VIEW_JOBS) test-floorplan-check test-clock-check views test-views-check
 
 # ---------------------------------------------------------------------------------------------------------------

@@ -14,7 +14,13 @@ G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950_DIR) RTL_FILES="$(G950_RTL
 	SDC_FUNC=$(G950_SDC_FUNC) FLOW_CONFIG=flow/g950/config.mk FLOW_CONFIG_FILES="flow/config.mk flow/g950/config.mk" \
 	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/g950/post_cts.tcl flow/g950/shift_hold.tcl" \
 	ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/g950/post_global_route.tcl flow/g950/shift_hold.tcl" \
-	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_950.toml FLOORPLAN_UTILIZATION=report
+	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_950.toml FLOORPLAN_UTILIZATION=report \
+	ECO_WNS_LOSS=$(G950_ECO_WNS_LOSS)
+
+# The Vt recovery may cost the closed grade's worst path (9.0 ps in run r18) up to 2 ps, where the 850 MHz grade
+# allows 1 ps: a swap two cells away from that path cost it 1.6 ps through slews, which the take-back rule
+# does not reach.
+G950_ECO_WNS_LOSS := 2
 
 .PHONY: g950-source g950-synth g950-place g950-route g950-ci-flow
 
@@ -42,3 +48,48 @@ g950-route: $(G950_SRC)/applied
 
 g950-ci-flow: $(G950_SRC)/applied
 	+$(G950_MAKE) ci-flow
+
+# Vt recovery ECO on the grade's routed database, by the 850 MHz method, into build/g950/eco
+.PHONY: g950-eco
+g950-eco: $(G950_SRC)/applied
+	+$(G950_MAKE) route-views eco
+
+# Own checks on the closed grade: scan shift, four-state reset and Vt mix on the routed netlist (SLVT at most 28%),
+# the floorplan with its utilization reported, and the clock slew check with its bad case
+G950_CLOSED_DEF := $(G950_DIR)/flow/final.def
+G950_CLOSED_NETLIST := $(G950_DIR)/flow/final.v
+
+.PHONY: g950-closed-checks g950-eco-checks g950-lef-compare g950-checks
+g950-closed-checks: $(G950_SRC)/applied
+	+$(G950_MAKE) route-views
+	+$(G950_MAKE) side-checks CHECK_DEF=$(G950_CLOSED_DEF) CHECK_NETLIST=$(G950_CLOSED_NETLIST)
+	$(CHECK_FLOORPLAN:--utilization hold=--utilization report) --def $(G950_CLOSED_DEF) --settings flow/config.mk \
+	  --netlist $(G950_DIR)/flow/synth/acc_slice.v
+	+$(G950_MAKE) test-floorplan-check test-clock-check
+
+# Own checks on the Vt recovery (RVT at least 35%), and its hand-off views with their checks
+g950-eco-checks: $(G950_SRC)/applied
+	+$(G950_MAKE) route-views
+	+$(G950_MAKE) eco-checks
+
+# The grade's abstract against release 1.1's: size, pins and their shapes, supply pins, layers and obstructions
+# must all be equal. The same check must fail on release 1.1's abstract with drain_data[0] moved one track.
+G950_LEF := $(G950_DIR)/eco/views/acc_slice.lef
+RELEASE_1_1_LEF := $(INT8_DIR)/views/acc_slice.lef
+LEF_CHECK_DIR := $(G950_DIR)/checks/lef
+
+g950-lef-compare: scripts/compare_lef.py tests/cases/lef/moved_pin.sed
+	@test -f $(RELEASE_1_1_LEF) || { echo "LEF compare: $(RELEASE_1_1_LEF) is missing (make eco-int8-views)"; exit 1; }
+	@test -f $(G950_LEF) || { echo "LEF compare: $(G950_LEF) is missing (make g950-eco-checks)"; exit 1; }
+	@mkdir -p $(LEF_CHECK_DIR)
+	sed -f tests/cases/lef/moved_pin.sed $(RELEASE_1_1_LEF) > $(LEF_CHECK_DIR)/moved_pin.lef
+	@status=0; $(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_1_LEF) \
+	  --candidate $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.log 2>&1 || status=$$?; \
+	if [ $$status = 1 ] && grep -F "FAIL pin shapes: drain_data[0] M5:" $(LEF_CHECK_DIR)/moved_pin.log \
+	  && [ "$$(grep -c '^FAIL' $(LEF_CHECK_DIR)/moved_pin.log)" = 1 ]; then \
+	  echo "LEF compare: moved pin caught"; \
+	else \
+	  cat $(LEF_CHECK_DIR)/moved_pin.log; echo "LEF compare: moved pin missed (exit $$status)"; exit 1; \
+	fi
+	@status=0; $(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_1_LEF) --candidate $(G950_LEF) \
+	  > $(LEF_CHECK_DIR)/compare.log 2>&1 || status=$$?; cat $(LEF_CHECK_DIR)/compare.log; exit $$status

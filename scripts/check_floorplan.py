@@ -118,6 +118,9 @@ class Checker:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print(f"INFO {name}: {detail}")
+
     def run(self, name, function, *arguments):
         try:
             function(*arguments)
@@ -139,7 +142,7 @@ def check_outline(checker, settings):
                        f"{width:.2f} x {height:.2f} um, ratio {ratio:.3f} (target {ASPECT}, within {ASPECT_TOLERANCE:.0%})")
 
 
-def check_utilization(checker, settings, netlist, sizes):
+def check_utilization(checker, settings, netlist, sizes, held):
     core = core_box(settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0
@@ -154,9 +157,12 @@ def check_utilization(checker, settings, netlist, sizes):
     if not cells:
         raise ValueError(f"no library cells found in {netlist}")
     utilization = area / core_area
+    detail = f"{cells} synthesized cells and macros, {area:.0f} um2 over a core of {core_area:.0f} um2 is {utilization:.1%}"
+    if not held:
+        checker.note("utilization", f"{detail} (reported only, since the outline is inherited)")
+        return
     checker.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{cells} synthesized cells and macros, {area:.0f} um2 over a core of {core_area:.0f} um2 is "
-                   f"{utilization:.1%} (target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%})")
+                   f"{detail} (target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%})")
 
 
 def srams(design):
@@ -329,6 +335,8 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings (config.mk)")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--utilization", choices=["hold", "report"], default="hold",
+                        help="hold the utilization to its target, or only report it where the outline is inherited")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -340,7 +348,8 @@ def main():
         print(f"FAIL inputs: cannot read them ({error})")
         return 1
     checker.run("outline", check_outline, checker, settings)
-    checker.run("utilization", check_utilization, checker, settings, arguments.netlist, sizes)
+    checker.run("utilization", check_utilization, checker, settings, arguments.netlist, sizes,
+                arguments.utilization == "hold")
     checker.run("macro orientation and pairs", check_macros, checker, design, settings, sizes)
     checker.run("blockages between pairs", check_blockages, checker, design, sizes)
     checker.run("pin sides", check_pins, checker, design, settings)

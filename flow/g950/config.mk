@@ -14,7 +14,7 @@ undefine FLOW_SCAN_EN_FREE
 # again on the global routes.
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SHIFT_HOLD_TCL = $(GRADE_DIR)/shift_hold.tcl
-export SHIFT_HOLD_MARGIN = 5
+export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export BASE_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/post_global_route.tcl

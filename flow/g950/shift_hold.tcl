@@ -5,15 +5,13 @@
 proc shift_hold_repair {parasitics} {
   read_sdc $::env(SHIFT_SDC)
   estimate_parasitics -$parasitics
-  puts "Shift mode: clock period [get_property [get_clocks clk] period], scan_en held at\
-    [get_property [get_ports scan_en] logic_value]"
+  puts "Shift mode: clock period [get_property [get_clocks clk] period] ps"
   report_worst_slack -min
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
   report_worst_slack -min
   read_sdc $::env(TIMING_SDC)
   estimate_parasitics -$parasitics
-  puts "Functional mode: clock period [get_property [get_clocks clk] period], scan_en held at\
-    [get_property [get_ports scan_en] logic_value]"
+  puts "Functional mode: clock period [get_property [get_clocks clk] period] ps"
   report_worst_slack -min
   report_worst_slack -max
 }
