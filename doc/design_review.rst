@@ -59,11 +59,11 @@ R3   serious  Three one-pass tiles of three rows on buffers 0, 1, 0: the   Each 
 ==== ======== ============================================================ ============================================================ ==========================
 
 Release 1.1: INT8 range ECO
----- -------- -------------
+---------------------------
 
-The  lan for  he INT8 range ECO (architecture, section Release 1.1) was wo ked through in the same way before the
-ECO  as writt n. The last column names the make target, testbench run or s gn-off check that covers each finding,
-and  he run r cord of the ECO (r15) gives their results.
+The plan for the INT8 range ECO (architecture, section Release 1.1) was worked through in the same way before the
+ECO was written. The last column names the make target, testbench run or sign-off check that covers each finding,
+and the run record of the ECO (r15) gives their results.
 
 ==== ======== ============================================================ ============================================================ ============================
 Id   Severity Failing case                                                 Fix                                                          Covered by

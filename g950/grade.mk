@@ -93,3 +93,20 @@ g950-lef-compare: scripts/compare_lef.py tests/cases/lef/moved_pin.sed
 	fi
 	@status=0; $(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_1_LEF) --candidate $(G950_LEF) \
 	  > $(LEF_CHECK_DIR)/compare.log 2>&1 || status=$$?; cat $(LEF_CHECK_DIR)/compare.log; exit $$status
+
+# Setup slack by path group at placement (ideal clock) and on the routed extraction (built tree)
+G950_RESULTS := $(G950_DIR)/flow/orfs/results/asap7/acc_slice/base
+.PHONY: g950-groups
+g950-groups: $(G950_DIR)/flow/place_groups.rpt $(G950_DIR)/flow/route_groups.rpt
+
+$(G950_DIR)/flow/place_groups.rpt: $(G950_RESULTS)/3_place.odb flow/g950/report_groups.tcl $(G950_SDC_FUNC)
+	ODB=$< SDC=$(G950_SDC_FUNC) LIBS="$(SLOW_LIBS)" REPORT=$@ \
+	  $(LAYOUT) -threads $(THREADS) -exit -no_init flow/g950/report_groups.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+	cat $@
+
+$(G950_DIR)/flow/route_groups.rpt: $(G950_DIR)/flow/final.def $(G950_DIR)/flow/final.spef flow/g950/report_groups.tcl \
+		$(G950_SDC_FUNC)
+	DEF=$(G950_DIR)/flow/final.def SPEF=$(G950_DIR)/flow/final.spef LEFS="$(LEFS)" PROPAGATED=1 SDC=$(G950_SDC_FUNC) \
+	  LIBS="$(SLOW_LIBS)" REPORT=$@ \
+	  $(LAYOUT) -threads $(THREADS) -exit -no_init flow/g950/report_groups.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+	cat $@

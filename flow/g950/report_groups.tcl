@@ -84,4 +84,23 @@ foreach {label rule} $groups {
   set shown [expr {$near ? [format %.1f $worst] : "> [format %.0f $margin]"}]
   puts $report [format "%-24s %10s %8d %12d" $label $shown $failing $near]
 }
+
+# Clock arrival at the array port registers, which sets both the input window and the arr_stall budget
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set stall_register [get_cells {u_input.arr_stall*}]
+  set input_registers [get_cells {u_input.port_valid* u_input.port_row* u_input.port_overwrite* u_input.port_data*}]
+  foreach {label cells} [list "arr_stall driver" $stall_register "array input registers" $input_registers] {
+    set arrivals {}
+    foreach cell $cells {
+      foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals]} {
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $report [format "Clock arrival at SS, %s: %.1f / %.1f / %.1f ps (min / mean / max over %d registers)" $label \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+  }
+}
 close $report
