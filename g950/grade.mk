@@ -63,7 +63,7 @@ G950_CLOSED_NETLIST := $(G950_DIR)/flow/final.v
 g950-closed-checks: $(G950_SRC)/applied
 	+$(G950_MAKE) route-views
 	+$(G950_MAKE) side-checks CHECK_DEF=$(G950_CLOSED_DEF) CHECK_NETLIST=$(G950_CLOSED_NETLIST)
-	$(CHECK_FLOORPLAN:--utilization hold=--utilization report) --def $(G950_CLOSED_DEF) --settings flow/config.mk \
+	$(subst --utilization hold,--utilization report,$(CHECK_FLOORPLAN)) --def $(G950_CLOSED_DEF) --settings flow/config.mk \
 	  --netlist $(G950_DIR)/flow/synth/acc_slice.v
 	+$(G950_MAKE) test-floorplan-check test-clock-check
 
@@ -110,3 +110,40 @@ $(G950_DIR)/flow/route_groups.rpt: $(G950_DIR)/flow/final.def $(G950_DIR)/flow/f
 	  LIBS="$(SLOW_LIBS)" REPORT=$@ \
 	  $(LAYOUT) -threads $(THREADS) -exit -no_init flow/g950/report_groups.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
 	cat $@
+
+# Before routing, the grade's placed abstract is held to release 1.1's in size, pins and supply pins
+G950_PLACED_LEF := $(G950_DIR)/flow/placed.lef
+INT8_VIEW_LEF_MAKE = $(MAKE) --no-print-directory $(INT8_VIEWS) $(RELEASE_1_1_LEF)
+
+.PHONY: g950-placed-lef-compare
+$(G950_PLACED_LEF): $(G950_RESULTS)/3_place.odb flow/write_abstract.tcl
+	ODB=$< LEF=$@ $(VIEW_ABSTRACT) > $@.log 2>&1 || (tail $@.log; exit 1)
+
+g950-placed-lef-compare: $(G950_PLACED_LEF) scripts/compare_lef.py
+	+$(INT8_VIEW_LEF_MAKE)
+	$(PYTHON) scripts/compare_lef.py --pins-only --reference $(RELEASE_1_1_LEF) --candidate $(G950_PLACED_LEF)
+
+# Scan links of the released layouts and of the grade: loads, routed wire, and shift-mode slew and hold at SS and FF
+SCAN_LINK_DIR := $(BUILD)/scan_links
+SCAN_LINK_LAYOUTS := 1_0:$(ECO_DIR) 1_1:$(INT8_DIR) g950:$(G950_DIR)/flow g950_eco:$(G950_DIR)/eco
+
+.PHONY: scan-link-trace
+scan-link-trace: scripts/scan_links.tcl scripts/scan_link_timing.tcl scripts/compare_scan_links.py
+	@mkdir -p $(SCAN_LINK_DIR)
+	@for entry in $(SCAN_LINK_LAYOUTS); do \
+	  tag=$${entry%%:*}; dir=$${entry#*:}; \
+	  DEF=$$dir/final.def LEFS="$(LEFS)" OUT=$(SCAN_LINK_DIR)/links_$$tag.tsv \
+	    $(LAYOUT) -threads $(THREADS) -exit -no_init scripts/scan_links.tcl > $(SCAN_LINK_DIR)/links_$$tag.log 2>&1 \
+	    || { tail $(SCAN_LINK_DIR)/links_$$tag.log; exit 1; }; \
+	  for corner in ss ff; do \
+	    case $$corner in ss) libs="$(SLOW_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+	    DEF=$$dir/final.def SPEF=$$dir/final.spef LEFS="$(LEFS)" LIBS="$$libs" SDC=$(SDC_SHIFT) \
+	      OUT=$(SCAN_LINK_DIR)/si_$${tag}_$$corner.tsv $(LAYOUT) -threads $(THREADS) -exit -no_init \
+	      scripts/scan_link_timing.tcl > $(SCAN_LINK_DIR)/si_$${tag}_$$corner.log 2>&1 \
+	      || { tail $(SCAN_LINK_DIR)/si_$${tag}_$$corner.log; exit 1; }; \
+	    echo "$$tag $$corner: $$(tail -1 $(SCAN_LINK_DIR)/si_$${tag}_$$corner.log)"; \
+	  done; \
+	done
+	$(PYTHON) scripts/compare_scan_links.py $(SCAN_LINK_DIR)/links_1_0.tsv $(SCAN_LINK_DIR)/links_1_1.tsv \
+	  > $(SCAN_LINK_DIR)/changed_1_1.txt
+	tail -8 $(SCAN_LINK_DIR)/changed_1_1.txt

@@ -32,9 +32,9 @@ Scan
 Each new flop joins the released scan order beside the nearest flop of its own clock gate, between the pair whose
 link it lengthens least, and the order is cut again into eight chains by the released rule (chain ``i`` takes flops
 ``i n / 8`` to ``(i + 1) n / 8 - 1`` of the ``n`` = 7,035). The chains now hold 879 or 880 flops. A link that the
-new order no longer wants hands its net, hold buffers included, to the flop that now needs that source, so only 24
-scan inputs of old flops and the 8 chain output gates were reconnected, and 3 buffers that fed only dropped links
-were removed. The output gates stand at the west edge, so a moved chain end drives them through a new buffer beside
+new order no longer wants hands its net, hold buffers included, to the flop that now needs that source, so only 27
+scan inputs of old flops and 5 chain output gates were reconnected, and 3 buffers that fed only dropped links
+were removed. (An earlier version of this record gave 24 and 8, where the ECO's change list has 27 and 5.) The output gates stand at the west edge, so a moved chain end drives them through a new buffer beside
 the end flop (5 buffers); without it the first trial hung up to 90 um of wire on functional outputs, and a column path fell to -104.5 ps.
 
 Placement, hold and routing
@@ -75,7 +75,7 @@ Change               Cells  What
 ===================  =====  ==========================================================================
 Added                58     17 flops, 36 gates, 5 chain end buffers, no hold cells
 Removed              3      buffers of scan links that the new cut dropped
-Reconnected          36     4 result bit 0 flops, 24 scan inputs, 8 chain output gates
+Reconnected          36     4 result bit 0 flops, 27 scan inputs, 5 chain output gates
 Resized              49     Vt swaps for setup on the result paths
 Moved                0
 Nets rerouted        170
@@ -111,8 +111,37 @@ FF      shift  5,671 / 5,671   6.4 / 6.4       0 / 0
 ======  =====  ==============  ==============  ============
 
 Sign-off's own figures are unchanged from r13: setup +12.8 ps at SS and hold +6.3 ps at FF. Hold cells by cause
-(``make profile``) are the same 2,476 before and after, 44 of them on scan links, though the wire that the scan link hold cells drive
-grew from 15 to 118 um where reused links now reach flops further away (not traced further).
+(``make profile``) are the same 2,476 before and after, 44 of them on scan links, though the wire that the scan link hold
+cells drive grew from 15 to 118 um in all (traced below).
+
+Scan-link hold buffers after the ECO
+------------------------------------
+
+The 15 and 118 um are totals over the 44 scan-link hold cells, not the length of one link. The new cut moved the first
+flop of chains 1 to 5, and each chain's input net went to its new first flop while its buffer stayed in place, so five
+drivers now feed other SI pins. We traced them later (``make scan-link-trace``) in shift mode on the 1.0 and 1.1 databases and their
+extraction (``constraints/shift.sdc``, wire length from the routed database):
+
+============  =============  =============================================  ===========  ============  ===========
+Driver        Cell           SI pin in 1.1 (in 1.0)                         Wire um      Slew SS ps    Hold FF ps
+============  =============  =============================================  ===========  ============  ===========
+hold5060      HB4xp67 (RVT)  ``g_column[4].u_column.r_word[14]``            0.4 / 101.4  31.8 / 309.4  26.4 / 89.2
+                             (``g_column[0].u_column.x3_sum[17]``)
+rebuffer1857  BUFx2 (RVT)    ``g_lane[3].u_lane.entry_shift[1]`` ([0])      46.0 / 52.8  58.0 / 64.4   33.9 / 36.0
+rebuffer1858  BUFx2 (RVT)    ``g_column[3].u_column.x2_larger[15]`` ([17])  44.2 / 45.8  49.5 / 51.7   21.1 / 23.1
+hold7191      HB1xp67 (RVT)  ``g_column[1].u_column.x1_read[7]`` ([2])      0.3 / 1.2    24.2 / 27.5   30.3 / 30.9
+hold7203      HB1xp67 (RVT)  ``u_command.g_staging[0].scale[5]`` ([1])      1.1 / 1.6    27.4 / 29.4   23.2 / 24.0
+============  =============  =============================================  ===========  ============  ===========
+
+Only hold5060 on chain 1 changed much: it still stands beside the old chain head at the west edge (6.2, 60.2 um) and
+now drives 101.4 um to the new head at (94.2, 48.1 um), which is 101.0 of the 102.4 um of growth. Hold is not at risk
+there (its FF slack rose to 89.2 ps, the worst of the 53 SI pins that the ECO changed has 8.4 ps, and the design's
+worst SI hold stays at 6.4 ps). The slew is the cost: at SS the ``r_word[14]`` SI pin sees 310.7 ps against the
+library's 320 ps, and the cell carries 13.1 of its 23.0 fF, the smallest slew and load margins in the 1.1 layout
+(in 1.0 they were 28.5 ps and 10.7 fF). Sign-off's electrical check passes with it. It was not moved, because release
+1.1 is out; a later ECO on 1.1 would move hold5060 beside its new load or put a buffer there. The 950 MHz grade orders
+and stitches its chains afresh, so it has no reused link: its 65 hold cells on scan links drive at most 7.9 um each
+(run r18).
 
 Equivalence and tests
 ---------------------

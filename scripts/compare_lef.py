@@ -211,7 +211,7 @@ def shape_count(shapes):
     return sum(len(items) for items in shapes.values())
 
 
-def compare(reference, candidate):
+def compare(reference, candidate, obstructions=True):
     results = []
 
     def report(item, passed, detail):
@@ -277,7 +277,10 @@ def compare(reference, candidate):
         else:
             report(f"supply pin {name}", False, difference)
 
-    # Obstructions
+    # Obstructions. A placed design has no routing yet, so its abstract is held to the pins alone.
+    if not obstructions:
+        print("SKIP obstructions: not compared, pins only")
+        reference["obs"], candidate["obs"] = {}, {}
     for layer in sorted(set(reference["obs"]) | set(candidate["obs"])):
         ref, cand = reference["obs"].get(layer, []), candidate["obs"].get(layer, [])
         difference = layer_differences({layer: ref}, {layer: cand})
@@ -288,6 +291,8 @@ def compare(reference, candidate):
             ("pin layers", {layer for pin in ref_pins.values() for layer in pin["shapes"]},
              {layer for pin in cand_pins.values() for layer in pin["shapes"]}),
             ("obs layers", set(reference["obs"]), set(candidate["obs"]))):
+        if item == "obs layers" and not obstructions:
+            continue
         ref, cand = " ".join(sorted(ref_layers)), " ".join(sorted(cand_layers))
         report(item, ref == cand, (ref or "none in both") if ref == cand else pair(ref, cand))
 
@@ -298,12 +303,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="LEF taken as correct")
     parser.add_argument("--candidate", required=True, help="LEF under test")
+    parser.add_argument("--pins-only", action="store_true", help="leave the obstructions out")
     args = parser.parse_args()
 
     try:
         reference = parse(args.reference)
         candidate = parse(args.candidate)
-        passed = compare(reference, candidate)
+        passed = compare(reference, candidate, not args.pins_only)
     except LefError as error:
         print(f"LEF COMPARE ERROR: {error}", file=sys.stderr)
         return 2
