@@ -148,7 +148,7 @@ signoff-function:
 
 # The README's test command
 ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco \
-	eco-int8 eco-int8-function eco-int8-fault signoff-function-int8
+	eco-int8 eco-int8-function eco-int8-fault signoff-function-int8 g950-ci-flow g950-placed-lef-compare
 
 # Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
 include tools/checks.mk
@@ -166,15 +166,18 @@ include g950/grade.mk
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 
-# Whole sign-off on the closed design and on its Vt recovery ECO, each followed by the own checks that sign-off does
-# not make. Every step runs, and the target fails if any of them failed.
+# Whole sign-off on the five layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, then the
+# 950 MHz grade and its Vt recovery), each followed by the own checks that sign-off does not make. Every step runs,
+# and the target fails if any of them failed.
 .PHONY: signoff own-checks
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/acc_slice_eco
 SIGNOFF_INT8_OUT := $(BUILD)/signoff/acc_slice_eco_int8
+SIGNOFF_950_OUT := $(BUILD)/signoff/acc_slice_950
+SIGNOFF_950_ECO_OUT := $(BUILD)/signoff/acc_slice_950_eco
 
-signoff: route-views eco eco-int8
+signoff: route-views eco eco-int8 g950-eco
 	status=0; \
 	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -182,6 +185,10 @@ signoff: route-views eco eco-int8
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run signoff/acc_slice_eco_int8.toml -j 8 --out $(SIGNOFF_INT8_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-int8-checks || status=1; \
+	signoff run signoff/acc_slice_950.toml -j 8 --out $(SIGNOFF_950_OUT) || status=1; \
+	$(MAKE) --no-print-directory g950-closed-checks || status=1; \
+	signoff run signoff/acc_slice_950_eco.toml -j 8 --out $(SIGNOFF_950_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory g950-eco-checks g950-lef-compare || status=1; \
 	exit $$status
 
 own-checks: route-views

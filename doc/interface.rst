@@ -1,8 +1,8 @@
 Accumulator memory slice: interface
 ===================================
 
-This is the interface of release 1.1. It differs from release 1.0 only in SET_MODE bit 2, the INT8 range
-(see Changes from release 1.0).
+This is the interface of release 1.1 and of release 1.2, its 950 MHz grade (see Speed grades). Release 1.1 differs
+from release 1.0 only in SET_MODE bit 2, the INT8 range (see Changes from release 1.0).
 
 The slice ``acc_slice`` has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
 Every port is sampled or driven on the rising edge of ``clk``.
@@ -15,7 +15,7 @@ Ports
 ======================  ====  =====  ======  ==========================================================
 Port                    Dir   Width  Edge    Meaning
 ======================  ====  =====  ======  ==========================================================
-``clk``                 in    1      west    clock, 850 MHz in functional mode
+``clk``                 in    1      west    clock, 850 MHz or 950 MHz in functional mode (grade)
 ``rst_n``               in    1      west    synchronous reset, active low
 ``scan_en``             in    1      west    scan shift enable, held low in functional mode
 ``scan_in``             in    8      west    scan chain inputs, one per chain
@@ -276,3 +276,12 @@ From 1.1 on, every unlisted bit must be written as 0 and reserved opcodes must n
 
 The 1.0 text of this document said that reset returns the tile and drain copies to their reset values. Neither
 release resets them, and the difference cannot be seen at the ports, for the reason given under Reset.
+
+Speed grades
+------------
+
+Release 1.2 is a second grade of release 1.1 for the core's faster bin: the same RTL, closed at 950 MHz in the same
+footprint. Nothing differs at the ports. The ports, packet formats, latencies, reset, scan chains and the
+``drain_cycles`` figure of 256 cycles a buffer are those of release 1.1, and so is every cycle number in this
+document. Only the timing budgets at the ports scale with the period, and the integration notes give them for each
+grade.

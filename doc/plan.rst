@@ -277,3 +277,72 @@ to 19 hold cells, 80 cells in all. New flops join the released scan order within
 the order is cut again into eight chains by the released rule, so each chain holds 879 or 880 flops. New cells are
 RVT. The two gate levels behind the result bus cost setup on bit 0, which is won back by Vt swaps on the result paths
 alone, so that no endpoint falls below the released layout's worst slack (run r15).
+
+Release 1.2: 950 MHz speed grade
+--------------------------------
+
+The core's faster bin runs the array at 950 MHz, so release 1.2 is a second grade of the same macro: the release 1.1
+function closed at 950 MHz in the 1.1 footprint, with its own Vt recovery. The 850 MHz grade keeps its RTL, scripts,
+databases and sign-off. The grade builds into ``build/g950`` from the released RTL with ``eco/int8_range.patch``
+applied, through the same flow with the grade's constraints (``constraints/func_950.sdc``) and settings
+(``flow/g950/config.mk``), and ``g950/grade.mk`` holds its targets.
+
+=================================  ==========================================================================
+Item                               Target at 950 MHz
+=================================  ==========================================================================
+Clock                              1.052 ns (950 MHz rounded down to the picosecond) at SS, 5% OCV, setup
+                                   uncertainty 35 ps and hold 8 ps, hold also at FF; shift mode unchanged
+Array port                         65% of the period from the clock pin: 0.65 x 1052 = 683.8, so 684 ps
+Command stream, reset and scan     the 850 MHz share 530/1176 of the period: 474.1, so 475 ps
+Drain port                         the 850 MHz share 470/1176 of the period: 420.4, so 421 ps
+Footprint                          release 1.1's LEF: size, pins and their shapes, layers, supply pins and
+                                   obstructions
+Vt                                 SLVT at most 28% closed, RVT at least 35% after the Vt recovery
+IR drop, layers, throughput        as at 850 MHz (3% per rail, signals on M1 to M7, no stall, 256 cycles)
+=================================  ==========================================================================
+
+Each budget is rounded up, which takes a few picoseconds from the slice's side. Inside the slice the command and
+drain ports then have 1052 - 475 - 35 = 542 ps and 1052 - 421 - 35 = 596 ps from the mean clock arrival, against
+611 and 671 ps at 850 MHz. The array inputs have 1052 - 684 - 35 = 333 ps plus the insertion delay to the port
+registers, and the ``arr_stall`` register has 333 ps for its insertion delay, clock to output and output buffer.
+These budgets assume that the core's sequencer and drain sink close at the same share at 950 MHz, and the integration
+notes state them as requirements on the core.
+
+The footprint is inherited, so the outline sets the starting utilization instead of the other way round. The grade
+reuses the floorplan, pin, macro, tap and grid scripts unchanged, and its floorplan check holds the outline, ratio,
+pins, macros, layers and chains and only reports the utilization (53.2% of the same core, run r17).
+
+Starting point. The released closed layout (run r12), timed at SS on its own extraction with the 950 MHz budgets
+(``make g950-groups`` on it), has WNS -112.9 ps, TNS -5.44 ns and 162 failing endpoints, all inside the slice: 60 in
+the lanes' product stage, 52 at the columns' X2 registers from X1, and the rest in the lane sum stage and X3. Every
+port budget is met there, narrowly at the array: +13.3 ps on the array inputs and +36.4 ps on ``arr_stall``. The same
+layout at 1.0 GHz fails the array inputs, which is why this grade stops at 950 MHz.
+
+The FP32 loop R, X1, X2, X3, R gets 3 x 1.052 = 3.156 ns against 3.528 ns at 850 MHz. Each of its stages loses
+124 ps, about 118 ps of logic after the 5% derate, and since no stage may be added to the loop, X1's part must be
+found in X2 and X3 or in faster cells. The lanes sit outside any loop, so a fifth lane stage was the fallback for the
+product stage. It would add one cycle of drain latency, the queue would grow to 11 entries by the rule of the drain
+section (2 + 5 + 3 slots plus the output registers), and every configuration field would have to travel with its word
+from lane entry.
+
+Method. Synthesis runs at 1.052 ns with the same cell rules (LVT base, SLVT allowed), and placed timing at SS with
+scan flops, clock gates, OCV and uncertainty is read before anything else changes. RTL changes were weighed only for
+what placement and repair could not close. None was needed: synthesis at the new period mapped the product and
+column paths faster (27,833 cells, 9.9% SLVT, against 27,378 at 850 MHz), the placed design met +26.9 ps with every
+group positive (run r17), and the routed design met +9.0 ps (run r18). The lanes keep four stages and the queue its
+10 entries, so ``eco/int8_range.patch`` is the grade's only RTL change.
+
+What differs from the 850 MHz flow, and why:
+
+- The flow holds ``scan_en`` at 0 in functional mode. Left free, as at 850 MHz, the flow's repair chases a path from
+  ``scan_en`` to ``scan_out`` at the functional period that no mode has.
+- Shift-mode hold is repaired in passes of its own (``flow/g950/shift_hold.tcl``), after the functional repair of the
+  clock tree stage and again on the global routes, with the flow's hold margin of 2 ps. The pass on the global routes
+  must tell the constraints that the tree is built, or they leave the clock ideal and the pass buffers the reset and
+  drain inputs for a hold miss that does not exist (run r18).
+- The Vt recovery may cost the closed grade's worst path 2 ps instead of 1 ps, because a swap two cells away from it
+  cost 1.6 ps through slews, which the take-back rule does not reach. It reached 82.2% RVT with setup +7.4 ps at SS
+  (run r19).
+
+The static drop of r12 is 0.66%. About 12% more current (the SRAM's Liberty power scales with the clock, and SLVT
+adds leakage) gives about 0.75%, far inside 3%, so the grid stays as it is.

@@ -147,3 +147,8 @@ scan-link-trace: scripts/scan_links.tcl scripts/scan_link_timing.tcl scripts/com
 	$(PYTHON) scripts/compare_scan_links.py $(SCAN_LINK_DIR)/links_1_0.tsv $(SCAN_LINK_DIR)/links_1_1.tsv \
 	  > $(SCAN_LINK_DIR)/changed_1_1.txt
 	tail -8 $(SCAN_LINK_DIR)/changed_1_1.txt
+
+# Pictures for the run records: placed and routed layouts, Vt maps of the closed grade and its Vt recovery
+.PHONY: g950-pictures
+g950-pictures: $(G950_SRC)/applied
+	+$(G950_MAKE) route-views vt-maps
