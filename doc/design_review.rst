@@ -97,3 +97,37 @@ E6   minor    New flop-to-flop paths (tile copy to drain copy, lane        Hold 
               stages, new scan links) can cross clock gates and miss hold  only, with every other net and cell held.                    modes; ECO timing table
               at FF.
 ==== ======== ============================================================ ============================================================ ============================
+
+Release 1.2: 950 MHz speed grade
+--------------------------------
+
+The plan for the 950 MHz grade (architecture, section Release 1.2) was worked through in the same way before the
+grade was built. The grade needed no RTL change (run r17), so the findings about a fifth lane stage stand as reasoned
+and have nothing to act on.
+
+==== ======== ============================================================ ============================================================ ============================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ============================
+G1   serious  The grid is reused while the current rises about 12% (the    The closed layout of r12 measured 0.66%, so about 0.75% was  Sign-off ``ir`` on both
+              SRAM's Liberty power scales with the clock, SLVT adds        expected and the grid is kept. M5 and M6 straps could be     grade configurations at the
+              leakage). A drop above 2.68% at 850 MHz would fail 3% at 950 added under unchanged M8 and M9 if the drop ever needed it.  grade's workload (r18, r19)
+              MHz, and the plan gave no starting point. Refuted by
+              measurement.
+G2   serious  With a fifth lane stage, a lookup of the shift or output     Every configuration field that a later lane stage uses       Not needed: no fifth stage
+              type by buffer bit in stage 5 takes the next tile's value    travels with the word from lane entry, and a directed test   was added (r17, r18). The
+              for buffer 0's last word when a 3-row tile on buffer 1       of 3-row tiles with different shifts on one buffer is added  locked testbench's small and
+              drains in between.                                           outside the locked testbench.                                config runs pass on the
+                                                                                                                                        grade (sign-off bench)
+G3   minor    The old queue rule gives 8 entries at five stages, and a     One rule: read latency + lane stages + 3 slots plus the      ``bench_drain_cycles`` 256
+              full buffer then takes about 288 cycles.                     output registers, 10 entries at four stages and 11 at five.  on both grade configurations
+                                                                           The grade keeps four stages and 10 entries.
+G4   minor    "About 350 ps of logic a stage" in the FP32 loop is wrong: a Each loop stage loses about 124 ps (118 ps of logic after    Placed and routed timing of
+              stage has about 850 ps of logic at 1.052 ns, and 350 ps is   the derate), and X1's deficit must be found in X2 and X3 or  the X1 to X2 group: +45.9 ps
+              the loop's total loss.                                       in faster cells. Synthesis at the new period found it in     placed (r17), +35.8 ps
+                                                                           faster cells.                                                routed (r18)
+G5   minor    The inherited outline puts utilization above 53%, so a       The grade's floorplan check holds outline, ratio, pins,      Grade floorplan check (53.2%
+              floorplan check that holds 53% fails. The command and drain  macros, layers and chains and reports the utilization. The   reported, r17); integration
+              budgets were scaled from picoseconds, which takes 55 and 49  budgets are one rule (array 65%, command and drain at their  notes, section Release 1.2
+              ps from the core's side.                                     850 MHz share, rounded up), and the integration notes state
+                                                                           them as requirements on the core at 950 MHz.
+==== ======== ============================================================ ============================================================ ============================

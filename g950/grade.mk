@@ -6,8 +6,8 @@ G950_DIR := $(BUILD)/g950
 G950_SRC := $(G950_DIR)/src
 G950_RTL := $(addprefix $(G950_SRC)/,$(RTL_FILES))
 G950_SDC_FUNC := constraints/func_950.sdc
-# RTL changes that the grade's timing needs, applied after the INT8 patch, each with the report lines that call
-# for it in its own comment block
+# RTL changes that the grade's timing needs go in this patch, applied after the INT8 patch. None was needed (run
+# r17), so the file does not exist and the grade's RTL is release 1.1's.
 G950_PATCH := g950/timing.patch
 
 G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950_DIR) RTL_FILES="$(G950_RTL)" XCHECK_RTL="$(G950_RTL)" \
@@ -15,12 +15,11 @@ G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950_DIR) RTL_FILES="$(G950_RTL
 	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/g950/post_cts.tcl flow/g950/shift_hold.tcl" \
 	ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/g950/post_global_route.tcl flow/g950/shift_hold.tcl" \
 	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_950.toml FLOORPLAN_UTILIZATION=report \
-	ECO_WNS_LOSS=$(G950_ECO_WNS_LOSS)
+	ECO_SWAP_REGISTERS=0
 
-# The Vt recovery may cost the closed grade's worst path (9.0 ps in run r18) up to 2 ps, where the 850 MHz grade
-# allows 1 ps: a swap two cells away from that path cost it 1.6 ps through slews, which the take-back rule
-# does not reach.
-G950_ECO_WNS_LOSS := 2
+# The grade's Vt recovery leaves the registers at their Vt. With them swapped too, the closed grade's worst path
+# (lane 3's sum stage, +10.4 ps) lost 3.3 ps although no cell on it or beside it was swapped, and the take-back rule
+# could not recover it. Without them it loses 0.4 ps (run r19).
 
 .PHONY: g950-source g950-synth g950-place g950-route g950-ci-flow
 
