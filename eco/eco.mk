@@ -19,7 +19,11 @@ eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/fi
 	$(ECO_DIR)/routed.png
 
 # Swaps chosen at the slow corner in functional mode, the only mode whose setup comes near the period
-$(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl
+# A build that sets the swap rules on make's command line names a file that holds them here, so that the swaps are
+# chosen again when the rules change
+ECO_SETTINGS_FILE ?=
+
+$(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $(ECO_SETTINGS_FILE)
 	@mkdir -p $(@D)
 	LIBS="$(SLOW_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_FUNC) SWAPS=$@.part \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WNS_LOSS=$(ECO_WNS_LOSS) ECO_SWAP_REGISTERS=$(ECO_SWAP_REGISTERS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \

@@ -15,13 +15,22 @@ G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950_DIR) RTL_FILES="$(G950_RTL
 	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/g950/post_cts.tcl flow/g950/shift_hold.tcl" \
 	ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/g950/post_global_route.tcl flow/g950/shift_hold.tcl" \
 	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_950.toml FLOORPLAN_UTILIZATION=report \
-	ECO_SWAP_REGISTERS=0
+	ECO_WNS_LOSS=$(G950_ECO_WNS_LOSS) ECO_SETTINGS_FILE=$(G950_DIR)/eco_settings.txt
 
-# The grade's Vt recovery leaves the registers at their Vt. With them swapped too, the closed grade's worst path
-# (lane 3's sum stage, +10.4 ps) lost 3.3 ps although no cell on it or beside it was swapped, and the take-back rule
-# could not recover it. Without them it loses 0.4 ps (run r19).
+# The grade's Vt recovery may cost the closed grade's worst path (lane 3's sum stage, +10.4 ps) 3.5 ps, where the
+# 850 MHz grade allows 1 ps. No cell on that path or beside it is swapped, yet it loses 3.3 ps through slews that grow
+# along its carry chain from side inputs two cells away, and the take-back rule does not reach them. Leaving every
+# register at its Vt limits the loss to 0.4 ps but halves the leakage saved (31% against 64% at TT, run r19).
+G950_ECO_WNS_LOSS := 3.5
 
 .PHONY: g950-source g950-synth g950-place g950-route g950-ci-flow
+
+# The grade's swap rules, rewritten only when they change
+G950_ECO_SETTINGS := ECO_WNS_LOSS=$(G950_ECO_WNS_LOSS)
+$(G950_DIR)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(G950_ECO_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The grade's sources: the INT8 copy of the RTL, testbench and tests, with the timing patch on top
 STAMP_SOURCES_g950_source = $(INT8_PATCH) $(wildcard $(G950_PATCH)) $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst) \
@@ -50,7 +59,7 @@ g950-ci-flow: $(G950_SRC)/applied
 
 # Vt recovery ECO on the grade's routed database, by the 850 MHz method, into build/g950/eco
 .PHONY: g950-eco
-g950-eco: $(G950_SRC)/applied
+g950-eco: $(G950_SRC)/applied $(G950_DIR)/eco_settings.txt
 	+$(G950_MAKE) route-views eco
 
 # Own checks on the closed grade: scan shift, four-state reset and Vt mix on the routed netlist (SLVT at most 28%),
