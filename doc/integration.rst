@@ -1,15 +1,16 @@
 Accumulator memory slice: integration notes
 ===========================================
 
-The slice is a hard macro of 159.84 x 79.92 um that the matrix core places 16 times, 64 times on the chip.
+The slice is a hard macro of 159.84 x 79.92 um that the matrix core places 16 times, 64 times on the chip, in one of
+two speed grades (850 MHz and 950 MHz).
 Its behaviour at the ports is given in the interface specification, and its targets and floorplan in the plan.
 These notes cover what the core and the chip need to place, connect, time and test it.
 
 Views
 -----
 
-The hand-off is release 1.1, the INT8 range ECO on the database of release 1.0 (the Vt recovery ECO of the closed
-design). ``make eco-int8-views`` builds its views into ``build/eco_int8/views/``. ``make eco-views`` and ``make
+The hand-off for the 850 MHz bin is release 1.1, the INT8 range ECO on the database of release 1.0 (the Vt recovery
+ECO of the closed design). The 950 MHz bin takes release 1.2 (section Release 1.2). ``make eco-int8-views`` builds its views into ``build/eco_int8/views/``. ``make eco-views`` and ``make
 views`` build the same set from release 1.0 and from the closed design, and no view is committed:
 
 ==========================================  ======================================================================
@@ -135,3 +136,56 @@ Power
 The block draws about 52.1 mW at TT on the sustained workload, 37.7 mW of it in the eight SRAMs (run r13, an
 estimate, because the SRAM view is typical only). The static drop inside the block is 0.66% of the supply when it is fed at its
 M9 pins, which leaves the rest of the 3% budget to the core and chip grid.
+
+Release 1.2: 950 MHz grade
+--------------------------
+
+Release 1.2 is the same slice closed at 950 MHz for the core's faster bin. It has release 1.1's function, ports, pin
+positions, supply pins, reset and scan chains, so a core that takes 1.1 at 850 MHz takes 1.2 at 950 MHz with the
+budgets below. ``make g950-eco-checks`` builds its views into ``build/g950/eco/views/``, the same set as for 1.1, from
+the grade's Vt recovery database. Its standard cells are 84.3% RVT, 12.4% LVT and 3.3% SLVT (33,177 cells, run r19),
+and cell leakage is 18.4 uW at TT without a workload. The block draws about 59 mW at TT on the sustained workload,
+and its static drop is 0.74% when it is fed at its M9 pins.
+
+The budgets keep each interface's share of the period, rounded up, and they are requirements on the core at 950 MHz:
+
+===================  ===================  ==================================================================
+Ports                Budget               What the core must meet
+===================  ===================  ==================================================================
+``arr_*``            684 ps (65%)         the array's edge adders and its stall path may use 684 ps of each
+                                          1.052 ns cycle, measured at the slice's ``clk`` pin
+``cmd_*``            475 ps (530/1176)    from the mean clock arrival at the slice's registers, both ways
+``drain_*``          421 ps (470/1176)    from the mean clock arrival, both ways; ``drain_ready`` is still not
+                                          registered in the slice
+``rst_n``, scan      475 ps               in functional mode; shift mode stays at 100 MHz with 4 ns
+===================  ===================  ==================================================================
+
+All minimum delays are zero. The sequencer and the drain sink in the core must close at these budgets at 950 MHz,
+which leaves them 55 ps and 49 ps less than they had at 850 MHz. The insertion delay from ``clk`` to the registers
+is 209.0 ps at SS, 152.6 ps at TT and 121.7 ps at FF (mean, from the Vt recovery database of run r19). The
+``arr_stall`` register is clocked one tree level early, at 179.6 ps at SS, to keep its output path inside the array
+budget.
+
+From the grade's models, as for 1.1 (ps from the clock edge at the slice's ``clk`` pin, the worse of rise and fall):
+
+===================  =============  ============  =============  ============
+Pin                  Setup at SS    Hold at SS    Setup at FF    Hold at FF
+===================  =============  ============  =============  ============
+``arr_data[0]``      330            -145          144            -64
+``arr_valid``        328            -143          137            -58
+``cmd_valid``        21             82            -11            65
+``cmd_data[0]``      26             69            -11            62
+``drain_ready``      280            63            104            56
+``rst_n``            164            88            58             64
+===================  =============  ============  =============  ============
+
+Clock to output at SS is 301 ps for ``arr_stall``, 470 ps for ``cmd_ready``, 443 ps for ``drain_valid`` and 403 ps
+for ``drain_data[0]``. ``rst_n`` needs 64 ps of hold after the edge at FF, far less than in 1.1 (100 ps).
+
+Footprint. The grade's LEF has release 1.1's size, pins and pin shapes, supply pins and layers, and the same
+obstructions over the block's interior. Within 1 um of the edge the abstract keeps each layout's own wiring on M2 to
+M7 near the pins, and there the two releases differ, so they are not interchangeable in that band. A core that
+routes into that band of the slot, beside the pins, must route against the abstract of the grade that is placed
+there, or keep the band clear on M2 to M7. The LEF comparison (``make g950-lef-compare``) lists the differing
+shapes.
+

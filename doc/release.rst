@@ -1,6 +1,40 @@
 Accumulator memory slice: releases
 ==================================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 950 MHz grade of release 1.1 for the core's faster bin: the same RTL (the released RTL with
+``eco/int8_range.patch``), closed at 1.052 ns in the release 1.1 footprint and then Vt-recovered. Nothing differs at
+the ports, in the packets, the latencies or the throughput. The port budgets scale with the period (integration
+notes, section Release 1.2). Release 1.1 stays the hand-off for the 850 MHz bin, and its layouts rebuild unchanged.
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+Constraints                     ``constraints/func_950.sdc`` (functional mode at 1.052 ns),
+                                ``constraints/shift.sdc`` (shift mode, as at 850 MHz)
+Layout settings and hooks       ``flow/g950/``, on top of the 850 MHz settings
+Build                           ``make g950-route`` (closed grade) and ``make g950-eco`` (Vt recovery) into
+                                ``build/g950``, targets in ``g950/grade.mk``
+Hand-off views                  built by ``make g950-eco-checks`` into ``build/g950/eco/views``: GDS, LEF,
+                                netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC of both modes at
+                                each corner
+Sign-off configurations         ``signoff/acc_slice_950.toml`` (closed) and ``signoff/acc_slice_950_eco.toml``
+                                (Vt recovery), with ``design_950.json``
+==============================  ==========================================================================
+
+No RTL change was needed: synthesis at the new period met placement with +26.9 ps (run r17). The closed grade meets
++14.1 ps of setup at SS and +6.6 ps of hold at FF at sign-off with 6.4% SLVT (run r18). Its Vt recovery swaps 28,262
+cells, reaches 84.3% RVT and cuts cell leakage at TT from 52.2 to 18.4 uW, with setup and hold met in every mode at
+every corner (run r19). The layout differs from 1.1's inside: the flow holds ``scan_en`` at 0 and repairs shift-mode
+hold in passes of its own, and the ``arr_stall`` register is clocked one tree level early.
+
+The abstract has release 1.1's size, pins and pin shapes, supply pins and layers. Its obstructions differ within
+1 um of the edge on M2 to M7, where each layout keeps its own wiring near the pins (integration notes, section
+Release 1.2), so the LEF comparison with release 1.1 fails on the obstructions alone. This item is open.
+
+
 Release 1.1
 -----------
 

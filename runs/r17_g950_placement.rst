@@ -15,13 +15,13 @@ tree, gives the plan's starting point. Grouped by endpoint with ``flow/g950/repo
 =======================  =====================  =====================  =====================
 Group                    r12 at 950 MHz (ps)    r17 placed (ps)        r18 routed (ps)
 =======================  =====================  =====================  =====================
-lane product stage       -112.9 (60 failing)    +30.2                  +28.8
-lane sum stage           -44.5 (12 failing)     +26.9                  +10.6
-column X2 (from X1)      -99.1 (52 failing)     +45.9                  +33.8
+lane product stage       -112.9 (60 failing)    +30.2                  +29.7
+lane sum stage           -44.5 (12 failing)     +26.9                  +10.4
+column X2 (from X1)      -99.1 (52 failing)     +45.9                  +35.8
 column X3                -49.9 (36 failing)     +40.0                  more than +60
-array inputs             +13.3                  ideal clock            +9.9
-``arr_stall``            +36.4                  ideal clock            +9.0
-whole design             -112.9, TNS -5.44 ns   +26.9, TNS 0           +9.0, TNS 0
+array inputs             +13.3                  ideal clock            +11.3
+``arr_stall``            +36.4                  ideal clock            +18.8
+whole design             -112.9, TNS -5.44 ns   +26.9, TNS 0           +10.4, TNS 0
 =======================  =====================  =====================  =====================
 
 Synthesis at the new period closed the gap that the 850 MHz netlist leaves. It mapped the product and the column
