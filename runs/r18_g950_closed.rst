@@ -25,7 +25,8 @@ Run    Change                                               Setup WNS (ps)    Ho
 4      ``arr_stall`` register one level up (this run)       +10.4             +7.1          +18.8
 =====  ===================================================  ================  ============  ==============
 
-No ECO was needed for the last violations. The routed layout has 33,177 cells (5,147 um2, 93.6% LVT, 6.4% SLVT)
+Global routing ended with 6 tracks of overflow on 6 gcell edges (855 on the first routes), and detailed routing
+ended with 0 violations. No ECO was needed for the last violations. The routed layout has 33,177 cells (5,147 um2, 93.6% LVT, 6.4% SLVT)
 and 3,284 hold cells against 2,476 in r12. In run 3, 761 of them came from the shift pass on the global routes,
 where no endpoint missed hold: the repair pads endpoints that meet hold by less than it allows for coupling and
 variation, and run 4 adds 316 more in the hold repair after the ``arr_stall`` register moved. The

@@ -4,6 +4,8 @@ Layout runs
 One row for each layout run that decided something. WNS and TNS are setup slack at the SS corner (with an ideal clock
 before the tree), hold is at the FF corner once a tree exists, and area is the placed standard-cell area without taps
 and fill. Rows r02 to r07 share one record, as do r11 and r12. Row r13 is the Vt recovery ECO on the layout of r12, and row r15 the INT8 range ECO on the layout of r13.
+Rows r17 to r19 are the 950 MHz grade (release 1.2) at 1.052 ns: its first placement, its closed layout and its Vt
+recovery ECO.
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -20,4 +22,7 @@ r13  934db2a         ECO        +12.8      0          +6.3       0         0    
 r14  2090deb         release    +12.8      0          +6.3       0         0        5,061        r14_release.rst
 r15  73b01a9         ECO        +12.8      0          +6.3       0         0        5,071        r15_int8_range.rst
 r16  6af9764         release    +12.8      0          +6.3       0         0        5,071        r16_release_1_1.rst
+r17  eb83e36         placement  +26.9      0          not run    not run   not run  4,827        r17_g950_placement.rst
+r18  65a17bf         sign-off   +14.1      0          +6.6       6         0        5,147        r18_g950_closed.rst
+r19  b13006f         ECO        +10.6      0          +9.7       6         0        5,147        r19_g950_vt_recovery.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
