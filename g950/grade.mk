@@ -160,3 +160,10 @@ scan-link-trace: scripts/scan_links.tcl scripts/scan_link_timing.tcl scripts/com
 .PHONY: g950-pictures
 g950-pictures: $(G950_SRC)/applied
 	+$(G950_MAKE) route-views vt-maps
+
+# Timing profile (hold cells by cause, slack histograms) of the closed grade and of its Vt recovery
+.PHONY: g950-profile
+g950-profile: $(G950_SRC)/applied
+	+$(G950_MAKE) profile
+	+$(G950_MAKE) profile PROFILE_DEF=$(G950_DIR)/eco/final.def PROFILE_SPEF=$(G950_DIR)/eco/final.spef \
+	  PROFILE_DIR=$(G950_DIR)/profile/eco

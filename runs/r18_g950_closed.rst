@@ -33,6 +33,21 @@ variation, and run 4 adds 316 more in the hold repair after the ``arr_stall`` re
 shift-mode links stay short, since the chains are ordered afresh by clock gate. The 65 hold cells on scan links drive
 at most 7.9 um each (``make scan-link-trace``).
 
+Hold cells by cause at FF in functional mode (``make g950-profile``):
+
+==================  =====  ==========
+Cause               Cells  Wire (um)
+==================  =====  ==========
+array inputs        1,475  1,714.3
+functional paths    1,518  797.0
+SRAM inputs         149    439.7
+scan links          88     28.8
+other inputs        54     30.1
+total               3,284  3,009.8
+==================  =====  ==========
+
+The scan links need few hold cells, because the chains are ordered by clock gate, as at 850 MHz.
+
 Timing
 ------
 

@@ -78,6 +78,22 @@ FF      func   160.7 / 158.8   7.1 / 10.2      0 / 0
 FF      shift  5,699 / 5,698   7.1 / 10.2      0 / 0
 ======  =====  ==============  ==============  ============
 
+Setup slack of the 14,885 timed endpoints at SS in functional mode (``make g950-profile``, 10 ps bins summed):
+
+=================  ===========  ===========
+Slack (ps)         Closed       ECO
+=================  ===========  ===========
+0 to 20            25           503
+20 to 50           61           298
+50 to 100          335          343
+100 to 200         517          384
+200 to 500         1,544        1,862
+500 and more       12,403       11,495
+=================  ===========  ===========
+
+As at 850 MHz, the recovery builds a wall of near-critical endpoints: 503 now lie within 20 ps of the period, against
+25 before, so the grade has little room for a later ECO without giving some of the leakage back.
+
 Sign-off
 --------
 
