@@ -140,7 +140,7 @@ worst SI hold stays at 6.4 ps). The slew is the cost: at SS the ``r_word[14]`` S
 library's 320 ps, and the cell carries 13.1 of its 23.0 fF, the smallest slew and load margins in the 1.1 layout
 (in 1.0 they were 28.5 ps and 10.7 fF). Sign-off's electrical check passes with it. It was not moved, because release
 1.1 is out; a later ECO on 1.1 would move hold5060 beside its new load or put a buffer there. The 950 MHz grade orders
-and stitches its chains afresh, so it has no reused link: its 65 hold cells on scan links drive at most 7.9 um each
+and stitches its chains afresh, so it has no reused link: its 78 hold cells on scan inputs drive at most 8.0 um each
 (run r18).
 
 Equivalence and tests

@@ -30,8 +30,8 @@ ended with 0 violations. No ECO was needed for the last violations. The routed l
 and 3,284 hold cells against 2,476 in r12. In run 3, 761 of them came from the shift pass on the global routes,
 where no endpoint missed hold: the repair pads endpoints that meet hold by less than it allows for coupling and
 variation, and run 4 adds 316 more in the hold repair after the ``arr_stall`` register moved. The
-shift-mode links stay short, since the chains are ordered afresh by clock gate. The 65 hold cells on scan links drive
-at most 7.9 um each (``make scan-link-trace``).
+shift-mode links stay short, since the chains are ordered afresh by clock gate. The 78 hold cells that drive scan inputs drive
+at most 8.0 um each, 31.6 um in all, and no scan link is longer than 100 um (``make scan-link-trace``).
 
 Hold cells by cause at FF in functional mode (``make g950-profile``):
 
