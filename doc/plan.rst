@@ -329,7 +329,7 @@ Method. Synthesis runs at 1.052 ns with the same cell rules (LVT base, SLVT allo
 scan flops, clock gates, OCV and uncertainty is read before anything else changes. RTL changes were weighed only for
 what placement and repair could not close. None was needed: synthesis at the new period mapped the product and
 column paths faster (27,833 cells, 9.9% SLVT, against 27,378 at 850 MHz), the placed design met +26.9 ps with every
-group positive (run r17), and the routed design met +9.0 ps (run r18). The lanes keep four stages and the queue its
+group positive (run r17), and the routed design met +10.4 ps (run r18). The lanes keep four stages and the queue its
 10 entries, so ``eco/int8_range.patch`` is the grade's only RTL change.
 
 What differs from the 850 MHz flow, and why:
@@ -340,9 +340,12 @@ What differs from the 850 MHz flow, and why:
   clock tree stage and again on the global routes, with the flow's hold margin of 2 ps. The pass on the global routes
   must tell the constraints that the tree is built, or they leave the clock ideal and the pass buffers the reset and
   drain inputs for a hold miss that does not exist (run r18).
-- The Vt recovery may cost the closed grade's worst path 2 ps instead of 1 ps, because a swap two cells away from it
-  cost 1.6 ps through slews, which the take-back rule does not reach. It reached 82.2% RVT with setup +7.4 ps at SS
-  (run r19).
+- The ``arr_stall`` register takes its clock one tree level above its leaf, about 30 ps early, because its output
+  path comes straight off the array budget and the tree reached it 3.4 ps later than in r12 (run r18).
+- The Vt recovery may cost the closed grade's worst path 3.5 ps instead of 1 ps. That path lost 3.3 ps through slews
+  from swaps two cells away, which the take-back rule does not reach, and leaving the registers at their Vt instead
+  would have halved the leakage saved. It reached 84.3% RVT with setup +7.1 ps at SS on the flow's extraction and
+  +10.6 ps at sign-off (run r19).
 
 The static drop of r12 is 0.66%. About 12% more current (the SRAM's Liberty power scales with the clock, and SLVT
 adds leakage) gives about 0.75%, far inside 3%, so the grid stays as it is.
