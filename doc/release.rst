@@ -34,6 +34,10 @@ The abstract has release 1.1's size, pins and pin shapes, supply pins and layers
 1 um of the edge on M2 to M7, where each layout keeps its own wiring near the pins (integration notes, section
 Release 1.2), so the LEF comparison with release 1.1 fails on the obstructions alone. This item is open.
 
+``signoff run --release`` gave ``SIGNOFF PASS`` on both grade configurations, and ``make signoff`` from a clean
+checkout rebuilt all five layouts and passed all five configurations, with every own check but the LEF comparison
+(run r20).
+
 
 Release 1.1
 -----------

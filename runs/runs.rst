@@ -25,4 +25,5 @@ r16  6af9764         release    +12.8      0          +6.3       0         0    
 r17  eb83e36         placement  +26.9      0          not run    not run   not run  4,827        r17_g950_placement.rst
 r18  65a17bf         sign-off   +14.1      0          +6.6       6         0        5,147        r18_g950_closed.rst
 r19  b13006f         ECO        +10.6      0          +9.7       6         0        5,147        r19_g950_vt_recovery.rst
+r20  94bfd7a         release    +10.6      0          +9.7       6         0        5,147        r20_release_1_2.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -60,7 +60,12 @@ Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on
 gave both `SIGNOFF PASS` lines and passed every own check. Release 1.1 (run r16, `runs/r16_release_1_1.rst`):
 `signoff run --release` passed on the INT8 configuration (`SIGNOFF PASS acc_slice_eco_int8: 30 passed`), and
 `make signoff` in a fresh clone of commit `6af9764` rebuilt all three layouts and their views in 44 minutes, gave all
-three `SIGNOFF PASS` lines and passed every own check. `doc/release.rst` says what 1.0, 1.1 and 1.2 contain.
+three `SIGNOFF PASS` lines and passed every own check. Release 1.2 (run r20, `runs/r20_release_1_2.rst`):
+`signoff run --release` passed on both grade configurations (`SIGNOFF PASS acc_slice_950: 29 passed`,
+`SIGNOFF PASS acc_slice_950_eco: 30 passed`), and `make signoff` in a fresh clone of commit `94bfd7a` rebuilt all five
+layouts byte for byte and their views in 78 minutes and gave all five `SIGNOFF PASS` lines; every own check passed
+but the LEF comparison of the grade with release 1.1, so the target failed. `doc/release.rst` says what 1.0, 1.1 and
+1.2 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
