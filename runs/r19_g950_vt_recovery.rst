@@ -126,6 +126,15 @@ Rasterized at 10 nm, the obstructions of the two abstracts cover the block's int
 only in the 1 um band at the edge, where each layout keeps its own wiring to the pins. There 46 um2 of the grade's
 wiring (30 um2 of it on M3, 12 um2 on M4) lies outside release 1.1's obstructions, so the grade is not a drop-in for
 a core that routes in that band against 1.1's abstract. The abstract keeps real wiring near the edge
-(``-edge_detail 1``), and a layout routed again cannot reproduce another's pin access wire for wire. This stays open:
-an abstract whose edge band is closed the same way for every grade would make both equal, but it changes the release
-1.1 view, which the chip team must agree to.
+(``-edge_detail 1``), and a layout routed again cannot reproduce another's pin access wire for wire.
+
+One way to a drop-in without touching release 1.1 was tried in a scratch build that is not part of the flow: routing
+blockages over the 1 um band on every layer that no pin of that edge uses (M2, M3, M4 and M6 on the north and south
+edges, M2, M3, M5 and M7 on the west and east edges), added before global routing. The grade then met +10.7 ps, but
+detailed routing left 41 violations (39 shorts of pin vias on V5 and M6 with the blockages beside the north and south
+pins, 2 cut spacing). The abstract carries such blockages as obstructions of their own, so they must be taken out
+before it is written. With them taken out, the grade's wiring outside release 1.1's obstructions fell from 46 um2 to
+2.6 um2 (0.9 um2 on M6, 1.8 um2 on M7, none on M2 to M5). A band keep-out shaped around the pins' vias could thus
+bring the grade's wiring inside release 1.1's obstructions, and the grade could then hand off release 1.1's abstract
+itself, with a check that its wiring lies inside it. This stays open. The other way, an abstract whose edge band is
+closed alike for every grade, changes the release 1.1 view, which the chip team must agree to.
