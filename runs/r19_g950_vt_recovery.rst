@@ -136,5 +136,10 @@ pins, 2 cut spacing). The abstract carries such blockages as obstructions of the
 before it is written. With them taken out, the grade's wiring outside release 1.1's obstructions fell from 46 um2 to
 2.6 um2 (0.9 um2 on M6, 1.8 um2 on M7, none on M2 to M5). A band keep-out shaped around the pins' vias could thus
 bring the grade's wiring inside release 1.1's obstructions, and the grade could then hand off release 1.1's abstract
-itself, with a check that its wiring lies inside it. This stays open. The other way, an abstract whose edge band is
+itself, with a check that its wiring lies inside it. Two more scratch runs went that way. Leaving M6 free on the
+north and south edges removed the violations (0, +10.5 ps) but put 37 um2 of M6 and 3.2 um2 of M5 outside release
+1.1's obstructions. A keep-out of the whole band except release 1.1's own obstructions and pin shapes (with 0.2 um
+around each pin on the layers above and below) stopped global routing, because ``clk`` on M6 was left without an
+access point: where release 1.1's band shapes are single wires, the grade's router cannot follow them with its
+spacing to the keep-out on both sides. This stays open. The other way, an abstract whose edge band is
 closed alike for every grade, changes the release 1.1 view, which the chip team must agree to.
