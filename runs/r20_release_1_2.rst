@@ -33,5 +33,5 @@ after running every step. All five DEFs of the clone equal those of the project'
 
 ``.ci/run`` in a fresh clone of commit ``824e894`` with an empty home folder took 14.2 minutes and passed. It now runs
 the grade through placement with its constraint, layout and floorplan checks, the equivalence of its placed netlist,
-sign-off's early checks and the comparison of the placed abstract's pins with release 1.1's. The commits after
-``824e894`` change the run records, the plan and a profile target only.
+sign-off's early checks and the comparison of the placed abstract's pins with release 1.1's. Run again in a fresh
+clone of commit ``b3adae2``, it took 13.9 minutes and passed. The commits after ``b3adae2`` change run records only.
