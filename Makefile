@@ -264,9 +264,31 @@ $(VIEW_SDCS): $(VIEWS_DIR)/acc_slice_%.sdc: $(VIEW_DEF) $(VIEW_SPEF) $(SDC_FUNC)
 	  $(VIEW_SDC_SESSION) flow/write_view_sdc.tcl > $(VIEWS_DIR)/sdc/write_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/sdc/write_$*.log; exit 1)
 
-$(VIEWS_DIR)/acc_slice.lef: $(VIEW_ODB) flow/write_abstract.tcl
+# The abstract blocks the core on every routing layer and, in a band of ABSTRACT_EDGE_BAND um along the die edge,
+# only where the layout has metal, so that a top can reach the pins.
+ABSTRACT_EDGE_BAND := 1
+
+# A layout built for another release's footprint names that release's abstract as FOOTPRINT_LEF. Its own abstract is
+# then acc_slice.routed.lef, and the hand-off abstract is that one with the footprint's obstructions in place of its
+# own, written only once the footprint check has found every metal shape of the layout inside them.
+FOOTPRINT_LEF ?=
+FOOTPRINT_LAYERS := M1:19 M2:20 M3:30 M4:40 M5:50 M6:60 M7:70 M8:80 M9:90
+CHECK_FOOTPRINT = $(PYTHON) scripts/check_footprint.py --top acc_slice --lef $(FOOTPRINT_LEF) --layers $(FOOTPRINT_LAYERS)
+VIEW_OWN_LEF = $(if $(FOOTPRINT_LEF),$(VIEWS_DIR)/acc_slice.routed.lef,$(VIEWS_DIR)/acc_slice.lef)
+
+$(VIEW_OWN_LEF): $(VIEW_ODB) flow/write_abstract.tcl
 	@mkdir -p $(@D)
 	ODB=$< LEF=$@ $(VIEW_ABSTRACT) > $(VIEWS_DIR)/abstract.log 2>&1 || (tail $(VIEWS_DIR)/abstract.log; exit 1)
+
+ifneq ($(FOOTPRINT_LEF),)
+$(VIEWS_DIR)/footprint.log: $(VIEWS_DIR)/acc_slice.gds $(FOOTPRINT_LEF) scripts/check_footprint.py scripts/compare_lef.py
+	$(CHECK_FOOTPRINT) --gds $< > $@.part 2>&1 || (cat $@.part; exit 1)
+	mv $@.part $@
+	cat $@
+
+$(VIEWS_DIR)/acc_slice.lef: $(VIEW_OWN_LEF) $(FOOTPRINT_LEF) $(VIEWS_DIR)/footprint.log scripts/footprint_lef.py
+	$(PYTHON) scripts/footprint_lef.py --own $(VIEW_OWN_LEF) --footprint $(FOOTPRINT_LEF) --out $@
+endif
 
 # The models are written without the SDC's driving cells. The model writer counts the clock port's driver into
 # every arc (about 25 ps on this kit), which would hide hold misses at the core, and the core brings its own drivers.

@@ -18,3 +18,10 @@ export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export BASE_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(GRADE_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/post_global_route.tcl
+
+# Keep-outs in the band along the die edge hold the grade's wiring inside release 1.1's abstract. They are made
+# before global routing and removed after detailed routing.
+export EDGE_KEEPOUT
+export BASE_PRE_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(GRADE_DIR)/post_detail_route.tcl
