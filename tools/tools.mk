@@ -154,7 +154,7 @@ check-tools:
 # Hand-off views, each in a session of its own. The abstract closes M1 to M7 except within 1 um of the edge,
 # where the core's router reaches the pins, and keeps the M8 and M9 straps as drawn, so that the core's grid can
 # pass between them.
-VIEW_ABSTRACT = ABSTRACT_OPTIONS="-edge_detail 1" $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_abstract.tcl
+VIEW_ABSTRACT = ABSTRACT_OPTIONS="-edge_detail $(ABSTRACT_EDGE_BAND)" $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_abstract.tcl
 VIEW_TIMING = $(LAYOUT) -threads $(THREADS) -exit -no_init flow/write_views.tcl
 
 # Vt recovery sessions, and the flow's final report and GDS on the ECO database
