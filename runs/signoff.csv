@@ -17,33 +17,33 @@ acc_slice,wire_length_um,154293
 acc_slice_950,bench_drain_cycles,256
 acc_slice_950,bench_small_tile_stall_cycles,21
 acc_slice_950,bench_stall_cycles,0
-acc_slice_950,cell_area_um2,5146.83
+acc_slice_950,cell_area_um2,5146.7
 acc_slice_950,core_area_um2,12093.2
 acc_slice_950,die_area_um2,12774.4
 acc_slice_950,excepted_endpoints,0
 acc_slice_950,exceptions,2
-acc_slice_950,hold_slack_ns,0.006623
+acc_slice_950,hold_slack_ns,0.006932
 acc_slice_950,period_ns,1.052
-acc_slice_950,power_mw,58.9821
-acc_slice_950,setup_slack_ns,0.014126
+acc_slice_950,power_mw,58.9774
+acc_slice_950,setup_slack_ns,0.015274
 acc_slice_950,synth_cells,27825
 acc_slice_950,timed_endpoints,29778
-acc_slice_950,wire_length_um,159672
+acc_slice_950,wire_length_um,159696
 acc_slice_950_eco,bench_drain_cycles,256
 acc_slice_950_eco,bench_small_tile_stall_cycles,21
 acc_slice_950_eco,bench_stall_cycles,0
-acc_slice_950_eco,cell_area_um2,5146.83
+acc_slice_950_eco,cell_area_um2,5146.7
 acc_slice_950_eco,core_area_um2,12093.2
 acc_slice_950_eco,die_area_um2,12774.4
 acc_slice_950_eco,excepted_endpoints,0
 acc_slice_950_eco,exceptions,2
-acc_slice_950_eco,hold_slack_ns,0.009699
+acc_slice_950_eco,hold_slack_ns,0.008898
 acc_slice_950_eco,period_ns,1.052
-acc_slice_950_eco,power_mw,58.2338
-acc_slice_950_eco,setup_slack_ns,0.010595
+acc_slice_950_eco,power_mw,58.2311
+acc_slice_950_eco,setup_slack_ns,0.010987
 acc_slice_950_eco,synth_cells,27825
 acc_slice_950_eco,timed_endpoints,29778
-acc_slice_950_eco,wire_length_um,159672
+acc_slice_950_eco,wire_length_um,159696
 acc_slice_eco,bench_drain_cycles,256
 acc_slice_eco,bench_small_tile_stall_cycles,21
 acc_slice_eco,bench_stall_cycles,0
