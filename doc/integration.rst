@@ -143,8 +143,8 @@ Release 1.2: 950 MHz grade
 Release 1.2 is the same slice closed at 950 MHz for the core's faster bin. It has release 1.1's function, ports, pin
 positions, supply pins, reset and scan chains, so a core that takes 1.1 at 850 MHz takes 1.2 at 950 MHz with the
 budgets below. ``make g950-eco-checks`` builds its views into ``build/g950/eco/views/``, the same set as for 1.1, from
-the grade's Vt recovery database. Its standard cells are 84.3% RVT, 12.4% LVT and 3.3% SLVT (33,177 cells, run r19),
-and cell leakage is 18.4 uW at TT without a workload. The block draws about 59 mW at TT on the sustained workload,
+the grade's Vt recovery database. Its standard cells are 84.3% RVT, 12.2% LVT and 3.5% SLVT (33,174 cells, run r22),
+and cell leakage is 18.7 uW at TT without a workload. The block draws about 59 mW at TT on the sustained workload,
 and its static drop is 0.74% when it is fed at its M9 pins.
 
 The budgets keep each interface's share of the period, rounded up, and they are requirements on the core at 950 MHz:
@@ -162,30 +162,32 @@ Ports                Budget               What the core must meet
 
 All minimum delays are zero. The sequencer and the drain sink in the core must close at these budgets at 950 MHz,
 which leaves them 55 ps and 49 ps less than they had at 850 MHz. The insertion delay from ``clk`` to the registers
-is 209.0 ps at SS, 152.6 ps at TT and 121.7 ps at FF (mean, from the Vt recovery database of run r19). The
-``arr_stall`` register is clocked one tree level early, at 179.6 ps at SS, to keep its output path inside the array
+is 210.4 ps at SS, 153.6 ps at TT and 122.6 ps at FF (mean, from the Vt recovery database of run r22). The
+``arr_stall`` register is clocked one tree level early, at 181.1 ps at SS, to keep its output path inside the array
 budget.
 
-From the grade's models, as for 1.1 (ps from the clock edge at the slice's ``clk`` pin, the worse of rise and fall):
+From the port timing of the sessions that write the grade's models (run r22; the views check holds every arc of the
+models to it within 2 ps or 2%), in ps from the clock edge at the slice's ``clk`` pin, the worse of rise and fall:
 
 ===================  =============  ============  =============  ============
 Pin                  Setup at SS    Hold at SS    Setup at FF    Hold at FF
 ===================  =============  ============  =============  ============
-``arr_data[0]``      330            -145          144            -64
-``arr_valid``        328            -143          137            -58
-``cmd_valid``        21             82            -11            65
-``cmd_data[0]``      26             69            -11            62
-``drain_ready``      280            63            104            56
-``rst_n``            164            88            58             64
+``arr_data[0]``      329            -144          144            -63
+``arr_valid``        327            -142          136            -57
+``cmd_valid``        20             83            -11            66
+``cmd_data[0]``      26             71            -11            63
+``drain_ready``      273            63            101            57
+``rst_n``            160            92            55             67
 ===================  =============  ============  =============  ============
 
-Clock to output at SS is 301 ps for ``arr_stall``, 470 ps for ``cmd_ready``, 443 ps for ``drain_valid`` and 403 ps
-for ``drain_data[0]``. ``rst_n`` needs 64 ps of hold after the edge at FF, far less than in 1.1 (100 ps).
+Clock to output at SS is 303 ps for ``arr_stall``, 482 ps for ``cmd_ready``, 445 ps for ``drain_valid`` and 405 ps
+for ``drain_data[0]``. ``rst_n`` needs 67 ps of hold after the edge at FF, far less than in 1.1 (100 ps).
 
-Footprint. The grade's LEF has release 1.1's size, pins and pin shapes, supply pins and layers, and the same
-obstructions over the block's interior. Within 1 um of the edge the abstract keeps each layout's own wiring on M2 to
-M7 near the pins, and there the two releases differ, so they are not interchangeable in that band. A core that
-routes into that band of the slot, beside the pins, must route against the abstract of the grade that is placed
-there, or keep the band clear on M2 to M7. The LEF comparison (``make g950-lef-compare``) lists the differing
-shapes.
+Footprint. The grade's LEF is release 1.1's in size, pins and pin shapes, supply pins, layers and obstructions
+(``make g950-lef-compare``), so either grade fits the same slot with the same abstract. Release 1.1's abstract
+blocks M1 to M7 over the core and, within 1 um of the edge, only where release 1.1 has metal; a core may route
+through the rest of that band. The grade's router keeps out of it, and the footprint check found every metal shape
+of the grade's GDS, closed and Vt-recovered, inside release 1.1's obstructions and pins (run r21). The grade's own
+abstract, written from its wiring, differs from release 1.1's in that band; it is kept beside the views as
+``acc_slice.routed.lef`` and is not for integration.
 

@@ -342,10 +342,22 @@ What differs from the 850 MHz flow, and why:
   drain inputs for a hold miss that does not exist (run r18).
 - The ``arr_stall`` register takes its clock one tree level above its leaf, about 30 ps early, because its output
   path comes straight off the array budget and the tree reached it 3.4 ps later than in r12 (run r18).
+- Keep-outs in the 1 um band along the die edge hold the grade's wiring there inside release 1.1's abstract
+  (``flow/g950/pre_global_route.tcl``). That abstract blocks M1 to M7 over the core, but in the band it blocks only
+  where release 1.1 has metal, beside its pins, and a layout routed afresh puts its own wiring elsewhere: in run r19,
+  2.8 um2 of the grade's metal on M2 to M6 lay outside release 1.1's obstructions and pins (46 um2 between the two
+  abstracts, which merge nearby shapes). ``scripts/edge_keepout.py`` writes the band less release 1.1's
+  obstructions, grown by each layer's minimum spacing, and less its pins, grown by 50 nm for the end-of-line rule of
+  a pin that ends at the die edge. The keep-outs carry the layer's minimum width as their effective width, so the
+  router keeps only the minimum spacing from them, and they are removed after detailed routing. The grade's abstract
+  is then its own header and pins with release 1.1's obstructions (``scripts/footprint_lef.py``), written only once
+  the footprint check (``scripts/check_footprint.py``) has found every metal shape of the grade's GDS inside release
+  1.1's obstructions and pins (run r21).
 - The Vt recovery may cost the closed grade's worst path 3.5 ps instead of 1 ps. That path lost 3.3 ps through slews
   from swaps two cells away, which the take-back rule does not reach, and leaving the registers at their Vt instead
   would have halved the leakage saved. It reached 84.3% RVT with setup +7.1 ps at SS on the flow's extraction and
-  +10.6 ps at sign-off (run r19).
+  +10.6 ps at sign-off (run r19), and 84.3% RVT with +6.9 and +11.0 ps on the layout routed inside release 1.1's
+  footprint (run r22).
 
 The static drop of r12 is 0.66%. About 12% more current (the SRAM's Liberty power scales with the clock, and SLVT
 adds leakage) gives about 0.75%, far inside 3%, so the grid stays as it is.

@@ -5,7 +5,8 @@ One row for each layout run that decided something. WNS and TNS are setup slack 
 before the tree), hold is at the FF corner once a tree exists, and area is the placed standard-cell area without taps
 and fill. Rows r02 to r07 share one record, as do r11 and r12. Row r13 is the Vt recovery ECO on the layout of r12, and row r15 the INT8 range ECO on the layout of r13.
 Rows r17 to r19 are the 950 MHz grade (release 1.2) at 1.052 ns: its first placement, its closed layout and its Vt
-recovery ECO.
+recovery ECO. Rows r21 and r22 route the grade again inside release 1.1's edge obstructions, closed and
+Vt-recovered, and share one record.
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -26,4 +27,6 @@ r17  eb83e36         placement  +26.9      0          not run    not run   not r
 r18  65a17bf         sign-off   +14.1      0          +6.6       6         0        5,147        r18_g950_closed.rst
 r19  b13006f         ECO        +10.6      0          +9.7       6         0        5,147        r19_g950_vt_recovery.rst
 r20  94bfd7a         release    +10.6      0          +9.7       6         0        5,147        r20_release_1_2.rst
+r21  0f4ce3b         sign-off   +15.3      0          +6.9       3         0        5,147        r21_g950_footprint.rst
+r22  0f4ce3b         ECO        +11.0      0          +8.9       3         0        5,147        r21_g950_footprint.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
