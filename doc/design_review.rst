@@ -110,8 +110,8 @@ Id   Severity Failing case                                                 Fix  
 ==== ======== ============================================================ ============================================================ ============================
 G1   serious  The grid is reused while the current rises about 12% (the    The closed layout of r12 measured 0.66%, so about 0.75% was  Sign-off ``ir`` on both
               SRAM's Liberty power scales with the clock, SLVT adds        expected and the grid is kept. M5 and M6 straps could be     grade configurations at the
-              leakage). A drop above 2.68% at 850 MHz would fail 3% at 950 added under unchanged M8 and M9 if the drop ever needed it.  grade's workload (r18, r19)
-              MHz, and the plan gave no starting point. Refuted by
+              leakage). A drop above 2.68% at 850 MHz would fail 3% at 950 added under unchanged M8 and M9 if the drop ever needed it.  grade's workload (r18, r19,
+              MHz, and the plan gave no starting point. Refuted by                                                                      r21, r22: 0.74%)
               measurement.
 G2   serious  With a fifth lane stage, a lookup of the shift or output     Every configuration field that a later lane stage uses       Not needed: no fifth stage
               type by buffer bit in stage 5 takes the next tile's value    travels with the word from lane entry, and a directed test   was added (r17, r18). The
@@ -124,7 +124,7 @@ G3   minor    The old queue rule gives 8 entries at five stages, and a     One r
 G4   minor    "About 350 ps of logic a stage" in the FP32 loop is wrong: a Each loop stage loses about 124 ps (118 ps of logic after    Placed and routed timing of
               stage has about 850 ps of logic at 1.052 ns, and 350 ps is   the derate), and X1's deficit must be found in X2 and X3 or  the X1 to X2 group: +45.9 ps
               the loop's total loss.                                       in faster cells. Synthesis at the new period found it in     placed (r17), +35.8 ps
-                                                                           faster cells.                                                routed (r18)
+                                                                           faster cells.                                                routed (r18), +34.7 ps (r21)
 G5   minor    The inherited outline puts utilization above 53%, so a       The grade's floorplan check holds outline, ratio, pins,      Grade floorplan check (53.2%
               floorplan check that holds 53% fails. The command and drain  macros, layers and chains and reports the utilization. The   reported, r17); integration
               budgets were scaled from picoseconds, which takes 55 and 49  budgets are one rule (array 65%, command and drain at their  notes, section Release 1.2

@@ -24,19 +24,23 @@ Sign-off configurations         ``signoff/acc_slice_950.toml`` (closed) and ``si
                                 (Vt recovery), with ``design_950.json``
 ==============================  ==========================================================================
 
-No RTL change was needed: synthesis at the new period met placement with +26.9 ps (run r17). The closed grade meets
-+14.1 ps of setup at SS and +6.6 ps of hold at FF at sign-off with 6.4% SLVT (run r18). Its Vt recovery swaps 28,262
-cells, reaches 84.3% RVT and cuts cell leakage at TT from 52.2 to 18.4 uW, with setup and hold met in every mode at
-every corner (run r19). The layout differs from 1.1's inside: the flow holds ``scan_en`` at 0 and repairs shift-mode
-hold in passes of its own, and the ``arr_stall`` register is clocked one tree level early.
+No RTL change was needed: synthesis at the new period met placement with +26.9 ps (run r17). The released grade is
+routed inside release 1.1's footprint (run r21): it meets +15.3 ps of setup at SS and +6.9 ps of hold at FF at
+sign-off with 6.4% SLVT. Its Vt recovery swaps 28,247 cells, reaches 84.3% RVT and cuts cell leakage at TT from 52.2
+to 18.7 uW, with setup and hold met in every mode at every corner (run r22). The layout differs from 1.1's inside:
+the flow holds ``scan_en`` at 0 and repairs shift-mode hold in passes of its own, and the ``arr_stall`` register is
+clocked one tree level early. Runs r18 and r19 closed the same grade first, with wiring in the edge band outside
+release 1.1's obstructions.
 
-The abstract has release 1.1's size, pins and pin shapes, supply pins and layers. Its obstructions differ within
-1 um of the edge on M2 to M7, where each layout keeps its own wiring near the pins (integration notes, section
-Release 1.2), so the LEF comparison with release 1.1 fails on the obstructions alone. This item is open.
+The abstract equals release 1.1's in size, pins and pin shapes, supply pins, layers and obstructions: it carries
+release 1.1's obstructions, and the footprint check finds every metal shape of the grade's GDS inside them and the
+pins (integration notes, section Release 1.2). The grade's router keeps out of the parts of the 1 um edge band that
+release 1.1's abstract leaves free.
 
 ``signoff run --release`` gave ``SIGNOFF PASS`` on both grade configurations, and ``make signoff`` from a clean
-checkout rebuilt all five layouts and passed all five configurations, with every own check but the LEF comparison
-(run r20).
+checkout rebuilt all five layouts, passed all five configurations and every own check, the LEF comparison with
+release 1.1 included, and exited 0 (run r23). The first layouts of the grade passed the same runs except the LEF
+comparison (run r20).
 
 
 Release 1.1

@@ -29,4 +29,5 @@ r19  b13006f         ECO        +10.6      0          +9.7       6         0    
 r20  94bfd7a         release    +10.6      0          +9.7       6         0        5,147        r20_release_1_2.rst
 r21  0f4ce3b         sign-off   +15.3      0          +6.9       3         0        5,147        r21_g950_footprint.rst
 r22  0f4ce3b         ECO        +11.0      0          +8.9       3         0        5,147        r21_g950_footprint.rst
+r23  7153483         release    +11.0      0          +8.9       3         0        5,147        r23_release_1_2.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

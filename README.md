@@ -20,13 +20,13 @@ hand-off. The map shows the 1.1 cells by Vt (RVT blue, LVT orange, SLVT red), wi
 
 Figures from commit `934db2a` for the closed design (run r12, `runs/r12_scan_order.rst`) and release 1.0, its Vt
 recovery ECO (run r13, `runs/r13_vt_recovery.rst`), from commit `73b01a9` for release 1.1, the INT8 range ECO
-(run r15, `runs/r15_int8_range.rst`), and from commits `65a17bf` and `b13006f` for the 950 MHz grade, closed (run
-r18, `runs/r18_g950_closed.rst`) and Vt-recovered as release 1.2 (run r19, `runs/r19_g950_vt_recovery.rst`).
+(run r15, `runs/r15_int8_range.rst`), and from commit `0f4ce3b` for the 950 MHz grade, closed (run r21) and
+Vt-recovered as release 1.2 (run r22, both in `runs/r21_g950_footprint.rst`).
 Sign-off gave `SIGNOFF PASS acc_slice: 28 passed`, `SIGNOFF PASS acc_slice_eco: 29 passed`,
 `SIGNOFF PASS acc_slice_eco_int8: 29 passed`, `SIGNOFF PASS acc_slice_950: 28 passed` and
 `SIGNOFF PASS acc_slice_950_eco: 29 passed` (the runs that wrote their rows of `runs/signoff.csv`). The project's own
-checks passed on all five layouts except one: the 950 MHz grade's abstract differs from release 1.1's in its
-obstructions near the edge (below). This is a block of one level, so its flat timing is its own timing.
+checks passed on all five layouts, and the 950 MHz grade's abstract equals release 1.1's. This is a block of one
+level, so its flat timing is its own timing.
 
 RTL freeze: the RTL is frozen at commit `db4fad3` (27,378 synthesized cells, 6,347 um2 with the macros), and the
 outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 um and a core of 155.52 x 77.76 um.
@@ -34,51 +34,50 @@ Later RTL commits changed only simulation assertions; the synthesized netlist is
 1.2 change the RTL only through `eco/int8_range.patch`, applied to a copy. The 950 MHz grade needed no further RTL
 change.
 
-| Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r18) | Release 1.2, Vt recovery (r19) |
+| Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r21) | Release 1.2, Vt recovery (r22) |
 |---|---|---|---|---|---|---|
-| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps | +12.8 ps | +14.1 ps at 950 MHz (1.052 ns) | +10.6 ps |
-| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps | +6.3 ps | +6.6 ps | +9.7 ps |
+| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps | +12.8 ps | +15.3 ps at 950 MHz (1.052 ns) | +11.0 ps |
+| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps | +6.3 ps | +6.9 ps | +8.9 ps |
 | Array, command, drain budgets | 765, 530, 470 ps | met | met | met | 684, 475, 421 ps at 950 MHz: met | met |
 | Scan shift mode | 100 MHz | setup slack +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns |
 | Outline | 2:1, 53% starting utilization, die at most 12,774.5 um2 | 159.84 x 79.92 um (12,774.4 um2), core 155.52 x 77.76 um | unchanged | unchanged | unchanged, 53.2% starting utilization (reported) | unchanged |
 | Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged | unchanged |
 | Static IR drop | 3% per rail | 0.66% | 0.66% | 0.66% | 0.74% | 0.74% |
-| SLVT share | at most 28% of cells | 9.4% | 4.7% | 4.8% | 6.4% | 3.3% |
+| SLVT share | at most 28% of cells | 9.4% | 4.7% | 4.8% | 6.4% | 3.5% |
 | RVT share | at least 35% after the ECO | 0% | 83.4% | 83.2% | 0% | 84.3% |
-| Cell leakage at TT | recovered by the ECO | 62.5 uW (workload) | 20.6 uW (workload) | 20.5 uW (no workload) | 53.3 uW (workload) | 18.9 uW (workload) |
+| Cell leakage at TT | recovered by the ECO | 62.5 uW (workload) | 20.6 uW (workload) | 20.5 uW (no workload) | 53.3 uW (workload) | 19.2 uW (workload) |
 | Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW | 51.99 mW | 58.98 mW, 42.05 mW of it in the SRAMs | 58.23 mW |
-| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized | 58 added, 3 removed, 49 resized, 0 moved | 33,177 cells placed (27,825 synthesized) plus taps and fill | unchanged, 28,262 resized |
+| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized | 58 added, 3 removed, 49 resized, 0 moved | 33,174 cells placed (27,825 synthesized) plus taps and fill | unchanged, 28,247 resized |
 | Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same | same | same | same |
 | DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | Frozen | against the released layout | | ports, pins, outline, logic, placement, clock tree, every layer | ports, pins, pin order, outline, placement, clock tree, netlist with each change listed, V7 to M9 | | ports, pins, outline, logic, placement, clock tree, every layer |
 | Equivalence | ECO netlist equal to its RTL | equivalence check, placed netlist | sign-off equiv | equivalence check and sign-off equiv against the patched RTL | equivalence check, placed netlist; sign-off equiv | sign-off equiv |
 | Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same | 100%, 93% and 100% on the patched RTL and testbench | 100%, 93% and 100% (1.1 testbench) | same |
-| Footprint (LEF) | 950 MHz grade equal to release 1.1's | | | | size, pins and pin shapes, supply pins and layers equal; obstructions differ within 1 um of the edge (open) | same as closed (open) |
+| Footprint (LEF) | 950 MHz grade equal to release 1.1's | | | | every metal shape inside release 1.1's obstructions and pins | abstract equal to release 1.1's in size, pins, pin shapes, supply pins, layers and obstructions |
 
 Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
 `make signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes,
 gave both `SIGNOFF PASS` lines and passed every own check. Release 1.1 (run r16, `runs/r16_release_1_1.rst`):
 `signoff run --release` passed on the INT8 configuration (`SIGNOFF PASS acc_slice_eco_int8: 30 passed`), and
 `make signoff` in a fresh clone of commit `6af9764` rebuilt all three layouts and their views in 44 minutes, gave all
-three `SIGNOFF PASS` lines and passed every own check. Release 1.2 (run r20, `runs/r20_release_1_2.rst`):
+three `SIGNOFF PASS` lines and passed every own check. Release 1.2 (run r23, `runs/r23_release_1_2.rst`):
 `signoff run --release` passed on both grade configurations (`SIGNOFF PASS acc_slice_950: 29 passed`,
-`SIGNOFF PASS acc_slice_950_eco: 30 passed`), and `make signoff` in a fresh clone of commit `94bfd7a` rebuilt all five
-layouts byte for byte and their views in 78 minutes and gave all five `SIGNOFF PASS` lines; every own check passed
-but the LEF comparison of the grade with release 1.1, so the target failed. `doc/release.rst` says what 1.0, 1.1 and
+`SIGNOFF PASS acc_slice_950_eco: 30 passed`), and `make signoff` in a fresh clone of commit `7153483` rebuilt all five
+layouts byte for byte and their views in 83 minutes, gave all five `SIGNOFF PASS` lines and passed every own check,
+the comparison of the grade's abstract with release 1.1's included. `doc/release.rst` says what 1.0, 1.1 and
 1.2 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
 and in the timing of paths that touch the SRAMs, rests on the SRAM's typical-only view, so it is an estimate.
 
-Open in release 1.2: the LEF comparison with release 1.1 (`make g950-lef-compare`) fails on the obstructions. Size,
-pins and pin shapes, supply pins, layers and the obstructions over the interior are equal, but within 1 um of the edge
-each abstract keeps its own layout's wiring to the pins on M2 to M7, and 46 um2 of the grade's wiring there lies
-outside release 1.1's obstructions (run r19). A core that routes into that band against 1.1's abstract must take the
-grade's abstract for a 950 MHz slot. Because this own check fails, `make signoff` ends with a failure after running
-every step. The `arr_stall` register is clocked one tree level early, which raises the grade's clock skew at SS to 44.6 ps in
-release 1.2, against 25.6 ps before the move (run r18). Sign-off passes every check on all five configurations, so `signoff/pending`
-does not exist, and `tb/pending` does not exist because every bench item passes.
+Open in release 1.2: no check fails, so `signoff/pending` does not exist, and `tb/pending` does not exist because
+every bench item passes. Known and left: the `arr_stall` register is clocked one tree level early, which raises the
+grade's clock skew at SS to 44.6 ps, against 25.6 ps before the move (run r18); the Vt recovery leaves 514 endpoints
+within 20 ps of the period (run r22); the grade's router keeps out of the parts of the 1 um edge band that release
+1.1's abstract leaves free, so the grade's own abstract is not its hand-off, and the hand-off carries release 1.1's
+obstructions, which the footprint check finds to hold every metal shape of the grade (run r21). The SRAM figures rest
+on the SRAM's typical-only view, as in release 1.1.
 
 ## Documents
 
@@ -125,9 +124,9 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make g950-place` | the 950 MHz grade through placement in `build/g950/flow` |
 | `make g950-route` | the closed 950 MHz grade to GDS, with its timing and clock reports |
 | `make g950-eco` | the grade's Vt recovery in `build/g950/eco`, with timing before and after |
-| `make g950-closed-checks` | scan shift, reset, Vt, floorplan and clock checks on the closed grade |
+| `make g950-closed-checks` | scan shift, reset, Vt, floorplan, clock and footprint checks on the closed grade |
 | `make g950-eco-checks` | the same checks on the grade's Vt recovery, and its hand-off views in `build/g950/eco/views` |
-| `make g950-lef-compare` | the grade's abstract against release 1.1's, and the moved-pin case |
+| `make g950-lef-compare` | the grade's abstract against release 1.1's, with the moved-pin case and the footprint check's planted-wire case |
 | `make g950-groups` | setup slack by path group of the grade at placement and after routing |
 | `make signoff` | the five whole sign-off runs (closed design, releases 1.0 and 1.1, the 950 MHz grade and release 1.2), each followed by the own checks |
 | `make profile` | hold cells by cause, slack histograms and Vt mix of a routed layout |
