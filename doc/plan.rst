@@ -344,7 +344,7 @@ What differs from the 850 MHz flow, and why:
   path comes straight off the array budget and the tree reached it 3.4 ps later than in r12 (run r18).
 - Keep-outs in the 1 um band along the die edge hold the grade's wiring there inside release 1.1's abstract
   (``flow/g950/pre_global_route.tcl``). That abstract blocks M1 to M7 over the core, but in the band it blocks only
-  where release 1.1 has metal, beside its pins, and a layout routed afresh puts its own wiring elsewhere: in run r19,
+  where release 1.1 has metal, and a layout routed afresh puts its own wiring elsewhere: in run r19,
   2.8 um2 of the grade's metal on M2 to M6 lay outside release 1.1's obstructions and pins (46 um2 between the two
   abstracts, which merge nearby shapes). ``scripts/edge_keepout.py`` writes the band less release 1.1's
   obstructions, grown by each layer's minimum spacing, and less its pins, grown by 50 nm for the end-of-line rule of
