@@ -137,8 +137,8 @@ eco-int8-timing: $(INT8_DIR)/timing.txt
 $(eval $(call routed_reports,$(INT8_DIR),$(INT8_RESULTS)/6_final.odb,$(INT8_DIR)/final.def,$(INT8_DIR)/final.spef))
 
 # The ECO netlist against the patched RTL
-$(INT8_DIR)/equivalence/passed: $(INT8_RESULTS)/6_final.odb $(INT8_DIR)/synth/acc_slice.v tools/eqcheck_job.yaml \
-		tools/eqcheck_netlist.tcl
+$(INT8_DIR)/equivalence/passed: $(INT8_RESULTS)/6_final.odb $(INT8_DIR)/synth/acc_slice.v \
+		$(EQUIVALENCE_JOB_FILES)
 	$(call prove_equivalence,$(INT8_DIR)/equivalence,$(INT8_RESULTS)/6_final.odb,$(INT8_RTL),$(INT8_DIR)/synth/stages)
 	touch $@
 

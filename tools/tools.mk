@@ -173,6 +173,9 @@ define synthesize
 	@grep -E "FLOW-04[0-2]" $(1)/synth.log
 endef
 
+# Files of the equivalence job, for the rules that depend on them
+EQUIVALENCE_JOB_FILES := tools/eqcheck_job.yaml tools/eqcheck_netlist.tcl
+
 # Equivalence of a layout database with RTL, as for the placed design. $(1) folder, $(2) database, $(3) RTL
 # files, $(4) stage netlists of the RTL's synthesis, which serve as hints.
 define equivalence_job
