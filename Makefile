@@ -166,9 +166,12 @@ include g950/grade.mk
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 
+# Released layouts against their committed reference
+include scripts/reference.mk
+
 # Whole sign-off on the five layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, then the
-# 950 MHz grade and its Vt recovery), each followed by the own checks that sign-off does not make. Every step runs,
-# and the target fails if any of them failed.
+# 950 MHz grade and its Vt recovery), each followed by the own checks that sign-off does not make, and then the
+# released layouts against their committed reference. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff own-checks
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
@@ -189,6 +192,7 @@ signoff: route-views eco eco-int8 g950-eco
 	$(MAKE) --no-print-directory g950-closed-checks || status=1; \
 	signoff run signoff/acc_slice_950_eco.toml -j 8 --out $(SIGNOFF_950_ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory g950-eco-checks g950-lef-compare || status=1; \
+	$(MAKE) --no-print-directory released-reference-check test-released-reference-check || status=1; \
 	exit $$status
 
 own-checks: route-views
