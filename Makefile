@@ -108,11 +108,15 @@ flow-checks: $(FLOW_CHECKS)
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_UTILIZATION := hold
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) \
+FLOORPLAN_TARGET := 0.53
+FLOORPLAN_SETTINGS := flow/config.mk
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --utilization $(FLOORPLAN_UTILIZATION) --target $(FLOORPLAN_TARGET) \
 	--lef $(filter-out %tech_1x_201209.lef,$(LEFS))
 
-check-floorplan: $(FLOW_OUT)/placed.def $(SYNTH_DIR)/acc_slice.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/placed.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+FLOORPLAN_CHECK_DEF := $(FLOW_OUT)/placed.def
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF) $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_CHECK_DEF) --settings $(FLOORPLAN_SETTINGS) --netlist $(SYNTH_DIR)/acc_slice.v
 
 # The check must fail on a placement whose buffer 0 macro of pair 2 is not mirrored
 test-floorplan-check:
@@ -197,7 +201,7 @@ signoff: route-views eco eco-int8 g950-eco
 
 own-checks: route-views
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(FLOW_OUT)/final.def CHECK_NETLIST=$(FLOW_OUT)/final.v
-	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(FLOW_OUT)/final.def --settings $(FLOORPLAN_SETTINGS) --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory $(VIEW_JOBS) test-floorplan-check test-clock-check views test-views-check
 
 # ---------------------------------------------------------------------------------------------------------------

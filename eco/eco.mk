@@ -96,7 +96,7 @@ eco-views: eco $(ECO_DIR)/route_timing.rpt $(ECO_DIR)/clock.rpt
 eco-checks: eco
 	$(MAKE) --no-print-directory side-checks CHECK_DEF=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/final.v \
 	  CHECKS_DIR=$(ECO_DIR)/checks VT_RVT_FLOOR=35
-	$(CHECK_FLOORPLAN) --def $(ECO_DIR)/final.def --settings flow/config.mk --netlist $(SYNTH_DIR)/acc_slice.v
+	$(CHECK_FLOORPLAN) --def $(ECO_DIR)/final.def --settings $(FLOORPLAN_SETTINGS) --netlist $(SYNTH_DIR)/acc_slice.v
 	$(MAKE) --no-print-directory eco-views
 
 # Vt maps of the closed design and the ECO, for the run records

@@ -2,6 +2,7 @@
 """Holds a placed DEF and the layout settings to the floorplan and scan targets of acc_slice."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -29,6 +30,10 @@ ROUTING_LAYERS = ("M2", "M7")
 def read_settings(path):
     settings = {}
     for line in open(path):
+        include = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -132,8 +137,10 @@ def core_box(settings):
     return [float(value) for value in settings["CORE_AREA"].split()]
 
 
-def check_outline(checker, settings):
+def check_outline(checker, design, settings):
     die = [float(value) for value in settings["DIE_AREA"].split()]
+    checker.report("outline settings", design.die is not None and all(abs(a - b) < 1e-6 for a, b in zip(design.die, die)),
+                   f"die in the layout {design.die}, in the settings {die}")
     core = core_box(settings)
     for label, box in (("die", die), ("core", core)):
         width, height = box[2] - box[0], box[3] - box[1]
@@ -142,7 +149,7 @@ def check_outline(checker, settings):
                        f"{width:.2f} x {height:.2f} um, ratio {ratio:.3f} (target {ASPECT}, within {ASPECT_TOLERANCE:.0%})")
 
 
-def check_utilization(checker, settings, netlist, sizes, held):
+def check_utilization(checker, settings, netlist, sizes, held, target):
     core = core_box(settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0
@@ -161,8 +168,8 @@ def check_utilization(checker, settings, netlist, sizes, held):
     if not held:
         checker.note("utilization", f"{detail} (reported only, since the outline is inherited)")
         return
-    checker.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"{detail} (target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%})")
+    checker.report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"{detail} (target {target:.0%} within {UTILIZATION_TOLERANCE:.0%})")
 
 
 def srams(design):
@@ -337,6 +344,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--utilization", choices=["hold", "report"], default="hold",
                         help="hold the utilization to its target, or only report it where the outline is inherited")
+    parser.add_argument("--target", type=float, default=UTILIZATION, help="starting utilization of the outline")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -347,9 +355,9 @@ def main():
     except Exception as error:
         print(f"FAIL inputs: cannot read them ({error})")
         return 1
-    checker.run("outline", check_outline, checker, settings)
+    checker.run("outline", check_outline, checker, design, settings)
     checker.run("utilization", check_utilization, checker, settings, arguments.netlist, sizes,
-                arguments.utilization == "hold")
+                arguments.utilization == "hold", arguments.target)
     checker.run("macro orientation and pairs", check_macros, checker, design, settings, sizes)
     checker.run("blockages between pairs", check_blockages, checker, design, sizes)
     checker.run("pin sides", check_pins, checker, design, settings)
