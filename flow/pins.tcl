@@ -1,5 +1,6 @@
 # Pins by interface, with the array on the north edge, command and drain ports on the south edge,
-# and clock, reset and scan on the west edge
+# and clock, reset and scan on the west edge. A narrower outline sets tighter pitches for the groups in the
+# middle of the north and south edges (PIN_CONTROL_PITCH, PIN_MIDDLE_PITCH), so that they clear their neighbours.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,6 +48,9 @@ for {set column 0} {$column < 8} {incr column} {
 # North edge: row controls and the stall in the gap between columns 3 and 4
 set control_pins [concat arr_valid arr_overwrite [bus_bits arr_row 0 6] arr_stall]
 set control_pitch 0.48
+if {[info exists ::env(PIN_CONTROL_PITCH)]} {
+  set control_pitch $::env(PIN_CONTROL_PITCH)
+}
 set start [expr {$core_middle_x - $control_pitch * ([llength $control_pins] - 1) / 2.0}]
 place_pin_row $control_pins M5 north $start $control_pitch
 
@@ -62,6 +66,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # South edge: drain handshake and command stream in the middle
 set middle_pins [concat drain_valid drain_ready cmd_valid [bus_bits cmd_data 0 63] cmd_ready]
 set middle_pitch 0.432
+if {[info exists ::env(PIN_MIDDLE_PITCH)]} {
+  set middle_pitch $::env(PIN_MIDDLE_PITCH)
+}
 set start [expr {$core_middle_x - $middle_pitch * ([llength $middle_pins] - 1) / 2.0}]
 place_pin_row $middle_pins M5 south $start $middle_pitch
 
