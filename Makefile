@@ -46,7 +46,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 all: place-views
 
 # Content stamps. A stage depends on the stamp of its source files, which is rewritten only when their content
-# changes, so a file that is touched but not changed restarts nothing.
+# changes, so a file that is touched but not changed restarts nothing. The scratch file is named by the shell's
+# process, because two builds side by side may check one stamp at once.
 STAMPS := $(BUILD)/stamps
 STAMP_SOURCES_synth = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
 STAMP_SOURCES_floorplan = $(FLOORPLAN_SCRIPTS) $(FLOW_CONFIG_FILES) flow/cells.mk
@@ -58,8 +59,8 @@ STAMP_SOURCES_finish = $(FINISH_SCRIPTS)
 .PHONY: FORCE
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(STAMP_SOURCES_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(STAMP_SOURCES_$*) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 include tools/tools.mk
 
@@ -150,9 +151,22 @@ include tests/assertions.mk
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-# The README's test command
-ci: check-tools signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco \
-	eco-int8 eco-int8-function eco-int8-fault signoff-function-int8 g950-ci-flow g950-placed-lef-compare
+# The README's test command. The released designs' checks and the compact outline's flow run side by side, each
+# on its own build folder, once the patched sources that both copy are in place. The compact log is printed after.
+.PHONY: ci-released ci-compact
+ci: check-tools
+	$(MAKE) --no-print-directory eco-int8-source
+	@mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) --no-print-directory ci-compact > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-released || status=1; \
+	wait $$compact || { echo "ci: the compact outline's checks failed"; status=1; }; \
+	cat $(BUILD)/ci_compact.log; exit $$status
+
+ci-released: signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco eco-int8 \
+	eco-int8-function eco-int8-fault signoff-function-int8 g950-ci-flow g950-placed-lef-compare
+
+ci-compact: compact-ci-flow
 
 # Own checks on the layout's netlist: scan shift, four-state reset, Vt mix
 include tools/checks.mk
@@ -166,6 +180,9 @@ include eco/int8.mk
 
 # 950 MHz speed grade, release 1.2
 include g950/grade.mk
+
+# Compact outline, release 1.3
+include compact/compact.mk
 
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
