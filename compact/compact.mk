@@ -12,7 +12,7 @@ COMPACT_UTILIZATION := 0.65
 
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) RTL_FILES="$(COMPACT_RTL)" XCHECK_RTL="$(COMPACT_RTL)" \
 	FLOW_CONFIG=$(COMPACT_SETTINGS) FLOW_CONFIG_FILES="flow/config.mk $(COMPACT_SETTINGS)" \
-	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/compact/post_cts.tcl flow/g950/shift_hold.tcl" \
+	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/compact/post_cts.tcl flow/compact/port_clock.tcl flow/g950/shift_hold.tcl" \
 	ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/g950/post_global_route.tcl flow/g950/shift_hold.tcl" \
 	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_compact.toml \
 	FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) FLOORPLAN_TARGET=$(COMPACT_UTILIZATION) \

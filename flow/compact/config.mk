@@ -29,3 +29,4 @@ export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export BASE_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(COMPACT_DIR)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/post_global_route.tcl
+export PORT_CLOCK_TCL = $(COMPACT_DIR)/port_clock.tcl

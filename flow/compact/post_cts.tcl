@@ -1,4 +1,7 @@
-# After the clock tree, compact outline: the 850 MHz hook, then shift-mode hold repair
+# After the clock tree, compact outline: port registers one level earlier, the 850 MHz hook, then shift-mode hold
+# repair
+
+source $::env(PORT_CLOCK_TCL)
 
 source $::env(BASE_POST_CTS_TCL)
 
