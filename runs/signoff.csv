@@ -44,6 +44,36 @@ acc_slice_950_eco,setup_slack_ns,0.010987
 acc_slice_950_eco,synth_cells,27825
 acc_slice_950_eco,timed_endpoints,29778
 acc_slice_950_eco,wire_length_um,159696
+acc_slice_compact,bench_drain_cycles,256
+acc_slice_compact,bench_small_tile_stall_cycles,21
+acc_slice_compact,bench_stall_cycles,0
+acc_slice_compact,cell_area_um2,5106.05
+acc_slice_compact,core_area_um2,9780.41
+acc_slice_compact,die_area_um2,10393.9
+acc_slice_compact,excepted_endpoints,0
+acc_slice_compact,exceptions,2
+acc_slice_compact,hold_slack_ns,0.007015
+acc_slice_compact,period_ns,1.176
+acc_slice_compact,power_mw,52.8201
+acc_slice_compact,setup_slack_ns,0.022448
+acc_slice_compact,synth_cells,27513
+acc_slice_compact,timed_endpoints,29778
+acc_slice_compact,wire_length_um,154955
+acc_slice_compact_eco,bench_drain_cycles,256
+acc_slice_compact_eco,bench_small_tile_stall_cycles,21
+acc_slice_compact_eco,bench_stall_cycles,0
+acc_slice_compact_eco,cell_area_um2,5106.05
+acc_slice_compact_eco,core_area_um2,9780.41
+acc_slice_compact_eco,die_area_um2,10393.9
+acc_slice_compact_eco,excepted_endpoints,0
+acc_slice_compact_eco,exceptions,2
+acc_slice_compact_eco,hold_slack_ns,0.010807
+acc_slice_compact_eco,period_ns,1.176
+acc_slice_compact_eco,power_mw,52.1677
+acc_slice_compact_eco,setup_slack_ns,0.013137
+acc_slice_compact_eco,synth_cells,27513
+acc_slice_compact_eco,timed_endpoints,29778
+acc_slice_compact_eco,wire_length_um,154955
 acc_slice_eco,bench_drain_cycles,256
 acc_slice_eco,bench_small_tile_stall_cycles,21
 acc_slice_eco,bench_stall_cycles,0
