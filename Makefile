@@ -190,9 +190,10 @@ include scripts/profile.mk
 # Released layouts against their committed reference
 include scripts/reference.mk
 
-# Whole sign-off on the five layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, then the
-# 950 MHz grade and its Vt recovery), each followed by the own checks that sign-off does not make, and then the
-# released layouts against their committed reference. Every step runs, and the target fails if any of them failed.
+# Whole sign-off on the seven layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, the 950 MHz
+# grade and its Vt recovery, then the compact outline and its Vt recovery), each followed by the own checks that
+# sign-off does not make, and then the released layouts against their committed reference. Every step runs, and the
+# target fails if any of them failed.
 .PHONY: signoff own-checks
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
@@ -200,8 +201,10 @@ SIGNOFF_ECO_OUT := $(BUILD)/signoff/acc_slice_eco
 SIGNOFF_INT8_OUT := $(BUILD)/signoff/acc_slice_eco_int8
 SIGNOFF_950_OUT := $(BUILD)/signoff/acc_slice_950
 SIGNOFF_950_ECO_OUT := $(BUILD)/signoff/acc_slice_950_eco
+SIGNOFF_COMPACT_OUT := $(BUILD)/signoff/acc_slice_compact
+SIGNOFF_COMPACT_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_eco
 
-signoff: route-views eco eco-int8 g950-eco
+signoff: route-views eco eco-int8 g950-eco compact-eco
 	status=0; \
 	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -213,6 +216,10 @@ signoff: route-views eco eco-int8 g950-eco
 	$(MAKE) --no-print-directory g950-closed-checks || status=1; \
 	signoff run signoff/acc_slice_950_eco.toml -j 8 --out $(SIGNOFF_950_ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory g950-eco-checks g950-lef-compare || status=1; \
+	signoff run signoff/acc_slice_compact.toml -j 8 --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-closed-checks || status=1; \
+	signoff run signoff/acc_slice_compact_eco.toml -j 8 --out $(SIGNOFF_COMPACT_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
 	$(MAKE) --no-print-directory released-reference-check test-released-reference-check || status=1; \
 	exit $$status
 
