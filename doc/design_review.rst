@@ -131,3 +131,35 @@ G5   minor    The inherited outline puts utilization above 53%, so a       The g
               ps from the core's side.                                     850 MHz share, rounded up), and the integration notes state
                                                                            them as requirements on the core at 950 MHz.
 ==== ======== ============================================================ ============================================================ ============================
+
+Release 1.3: compact outline
+----------------------------
+
+The plan for the compact outline (architecture, section Release 1.3) was worked through in the same way before the
+derivative was built. No RTL change was needed (run r24), so the levers of H1 beyond placement were not used.
+
+==== ======== ============================================================ ============================================================ ============================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ============================
+H1   serious  The plan expected no RTL change on about 1% of margin: the   Placed timing by path group is read first, and the levers    Placed timing by group
+              released layout signs off at +17.7 ps (r12), and the lanes'  are ordered: placement density and padding from the         (+75.5 ps, every group above
+              product stage and the columns' X1 to X2 paths are the ones   congestion map, then synthesis at a tighter target period,   +60 ps, r24); sign-off setup
+              that 67% density lengthens, while SLVT stays at most 28%     then an RTL patch under the 950 MHz section's rules. None    of the closed layout and of
+              and the Vt recovery needs slack to reach 35% RVT.            was needed: the smaller die shortened more wire than the     the Vt recovery (r25, r26)
+                                                                           density added.
+H2   serious  Making the shared floorplan, pin and grid scripts serve a    A committed reference of the released layouts                ``make signoff``
+              second outline could move a released pin by one M5 track,   (``released/layouts.txt``), written by                       (``released-reference-check``)
+              and the 1.2 LEF comparison and the 1.1 frozen table compare  ``scripts/layout_reference.py`` before any shared script     and its moved-pin case
+              against layouts rebuilt by the same scripts.                 changed, is compared with every rebuild in ``make signoff``. (``test-released-reference-
+                                                                           Shared scripts changed only behind settings that the         check``); r27
+                                                                           released layouts do not set.
+H3   minor    Upright macros fit in one row only, so four pairs fix each   Four upright pairs in one row. The cell area of r12 by       ``make compact-regions``;
+              channel at about 17.6 um, and the named fallback, turned     region was measured: the channels fit at about 67%, the      congestion map and global
+              macros, puts the macro's M4 supply stripes parallel to the   bands need about 80% of their rows. The first global route   route of r24
+              M5 straps.                                                   was read before any change and routed, so no turned macro
+                                                                           was tried.
+H4   minor    The static drop rises with 24% more current per strap and    About 0.8% expected, far inside 3%, and the pitches are      Placed estimate 0.79% and
+              rail segment.                                                kept.                                                        0.82% (r24); sign-off ``ir``
+                                                                                                                                        on both configurations (r25,
+                                                                                                                                        r26)
+==== ======== ============================================================ ============================================================ ============================

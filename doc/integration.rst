@@ -2,7 +2,8 @@ Accumulator memory slice: integration notes
 ===========================================
 
 The slice is a hard macro of 159.84 x 79.92 um that the matrix core places 16 times, 64 times on the chip, in one of
-two speed grades (850 MHz and 950 MHz).
+two speed grades (850 MHz and 950 MHz). Release 1.3 is a derivative in a smaller outline of 144.18 x 72.09 um for the
+next chip's core (section Release 1.3).
 Its behaviour at the ports is given in the interface specification, and its targets and floorplan in the plan.
 These notes cover what the core and the chip need to place, connect, time and test it.
 
@@ -191,3 +192,55 @@ of the grade's GDS, closed and Vt-recovered, inside release 1.1's obstructions a
 abstract, written from its wiring, differs from release 1.1's in that band; it is kept beside the views as
 ``acc_slice.routed.lef`` and is not for integration.
 
+
+Release 1.3: compact outline
+----------------------------
+
+Release 1.3 is release 1.1's function at 850 MHz in a die of 144.18 x 72.09 um (10,394 um2, 18.6% less than
+12,774.4 um2), for the next chip's core. It is not a drop-in for release 1.1: the outline, the pin positions and the
+abstract are new, so the core needs its own slot and routing for it. The ports, the packets, the latencies, the
+throughput, the reset, the scan chains and the budgets are those of release 1.1, and the pin edges, layers and orders
+follow the table of section Pins and edges. ``make compact-eco-checks`` builds its views into
+``build/compact/eco/views/``, the same set as for 1.1, from the Vt recovery database (run r26). Its standard cells are
+87.3% RVT, 9.9% LVT and 2.8% SLVT (32,467 cells), and cell leakage is 14.5 uW at TT without a workload. The block draws
+about 52.2 mW at TT on the sustained workload, and its static drop is 0.70% when it is fed at its M9 pins.
+
+Pin centres on the compact outline, in um from the die's lower left corner (the abstract has every pin):
+
+=========================================  ====================================================================
+Pins                                       Position
+=========================================  ====================================================================
+``arr_data[0]`` to ``arr_data[255]``       north edge (y 72.09) on M5, column ``c`` from about x 4.33 + 17.48c
+                                           at a pitch of about 0.42 um; ``arr_data[255]`` at x 139.836
+``arr_valid`` to ``arr_stall``             north edge, x 70.380 to 73.836 at a pitch of 0.384 um
+``drain_data``                             south edge (y 0) on M5, lane ``k`` from x 16.044 + 34.965k at a pitch
+                                           of 0.48 um
+``drain_valid`` to ``cmd_ready``           south edge, x 59.244 to 84.972 at a pitch of 0.384 um
+``clk``                                    west edge (x 0) on M6, y 36.048
+``rst_n``, ``scan_en``                     west edge on M4, y 17.244 and 54.828
+``scan_in[i]``, ``scan_out[i]``            west edge on M4, ``scan_out[i]`` 0.48 um above ``scan_in[i]``; chain
+                                           0 at y 2.844, chain 7's ``scan_out`` at y 69.708
+VDD, VSS                                   M9 straps over the whole block, 1.6 um wide at a pitch of 10.8 um
+=========================================  ====================================================================
+
+The budgets are those of section Timing. The insertion delay from ``clk`` to the registers is 207.8 ps at SS,
+151.8 ps at TT and 120.4 ps at FF (mean, from sign-off of run r26). The port registers are clocked one tree level
+early, so every port group is reached earlier than in release 1.1 (run r25), and the output registers carry hold
+delay for the shift-mode budget. From the port timing of the sessions that write the models (run r26), in ps from
+the clock edge at the slice's ``clk`` pin, the worse of rise and fall:
+
+===================  =============  ============  =============  ============
+Pin                  Setup at SS    Hold at SS    Setup at FF    Hold at FF
+===================  =============  ============  =============  ============
+``arr_data[0]``      372            -182          161            -83
+``arr_valid``        368            -177          144            -69
+``cmd_valid``        29             77            -7             60
+``cmd_data[0]``      -17            102           -26            75
+``drain_ready``      272            87            103            63
+``rst_n``            143            108           49             78
+===================  =============  ============  =============  ============
+
+Clock to output at SS is 345 ps for ``arr_stall`` (298 ps in release 1.1), 394 ps for ``cmd_ready``, 412 ps for
+``drain_valid`` and 386 ps for ``drain_data[0]``. ``arr_stall`` still meets the array budget at the block's own
+sign-off, with 16.1 ps to spare after the Vt recovery. ``rst_n`` needs 78 ps of hold after the edge at FF, less than
+in 1.1 (100 ps).

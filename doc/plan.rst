@@ -361,3 +361,103 @@ What differs from the 850 MHz flow, and why:
 
 The static drop of r12 is 0.66%. About 12% more current (the SRAM's Liberty power scales with the clock, and SLVT
 adds leakage) gives about 0.75%, far inside 3%, so the grid stays as it is.
+
+Release 1.3: compact outline
+----------------------------
+
+The slice is placed 64 times on the chip, so every square micron of it is paid 64 times. Release 1.3 is a derivative
+for the next chip's core: the release 1.1 function at 850 MHz in a smaller 2:1 outline, with its own Vt recovery and
+hand-off views. It is a new footprint, so the core that places it needs its new abstract and pin positions. Releases
+1.0, 1.1 and 1.2 keep their RTL, scripts, databases and sign-off, and rebuild exactly.
+
+=================================  ==========================================================================
+Item                               Target
+=================================  ==========================================================================
+Function                           release 1.1 (``eco/int8_range.patch``), judged by the 1.1 testbench
+Clock, budgets, modes              as at 850 MHz: 1.176 ns at SS, array 765 ps from the clock pin, command
+                                   530 ps, drain 470 ps, reset and scan 530 ps, shift at 100 MHz
+Outline                            2:1, 65% starting utilization within 1%, die at most 10,400 um2
+Vt                                 SLVT at most 28% closed, RVT at least 35% after the Vt recovery
+IR drop, layers, throughput        3% per rail, signals on M1 to M7, no stall, 256 cycles
+=================================  ==========================================================================
+
+Size. The first synthesis of the patched RTL at 1.176 ns (``make compact-synth``) gives 27,521 cells, 7,035 of
+them registers, and 6,409.5 um2 of cells and macros by their LEF sizes (``make compact-outline``). At 65% that wants
+259.1 rows, and the row and site grid leaves three choices:
+
+=====  ===================  ===========  =======================  ==========
+Rows   Core (um)            Utilization  Die (um)                 Die (um2)
+=====  ===================  ===========  =======================  ==========
+258    139.32 x 69.66       66.0%        143.64 x 71.82           10,316
+259    139.86 x 69.93       65.5%        144.18 x 72.09           10,394
+260    140.40 x 70.20       65.0%        144.72 x 72.36           10,472
+=====  ===================  ===========  =======================  ==========
+
+258 rows miss 65% by a little more than 1% (66.04%), and 260 rows, the nearest to 65%, make a die over the
+10,400 um2 goal. The outline is therefore 259 rows of 2,590 sites, with the released margins of 2.16 um east and west
+and 1.08 um north and south. The die is 144.18 x 72.09 um (10,394 um2), 18.6% less than release 1.1's 12,774.4 um2.
+
+Floorplan. The data-flow rules of the released floorplan hold unchanged, and the released pin, macro, tap and grid
+scripts place everything, since they find the outline and the macros by query. Four upright pairs in one row stand
+at a pitch of 35.1 um (two rows would need 67.2 of the 69.93 um core height). Each channel inside a pair is
+35.1 - 2 x 8.36 - 0.54 = 17.84 um wide, and the macro band sits at y = 19.44 to 53.04 um, which leaves a north band of
+17.97 um and a south band of 18.36 um. Only two settings are new: the ten control pins between array columns 3 and 4
+and the 67 command and handshake pins between drain lanes 1 and 2 move to a pitch of 0.384 um (8 M5 tracks), because
+at the released pitches they would overlap their neighbours by up to 0.4 um on the narrower edge.
+
+The released closed layout (run r12) was measured by region after repair, clock tree and hold cells (``make
+compact-regions``), and set against the rows that the compact outline has in the same region. Rows stop 2.16 um short
+of each macro, so the channel has 13.52 um of rows.
+
+==============  ==================  ===================  ==================  =========================
+Region          r12 cells (um2)     Compact rows (um2)   Fits at 67% (um2)   r12 cells over the rows
+==============  ==================  ===================  ==================  =========================
+North band      1,929               2,321                1,555               83%
+Channel 0 to 3  296 to 317 each     452 each             303 each            66 to 70%
+South band      1,948               2,382                1,596               82%
+Total           5,116               6,512                4,363               79%
+==============  ==================  ===================  ==================  =========================
+
+The channels hold their pair's datapath at about 67%, as the plan asked, and nothing of theirs has to move out. The
+bands cannot take theirs at 67%: the macros' row halos cost about 1,000 um2 of the 7,533 um2 of core that the macros
+leave, so the bands must run near 80%. We kept the halos, which give the SRAM pins and their hold cells room, and
+read the global route before changing anything (run r24). It routed with 1 overflowing track after the router's own
+rerouting and no detailed-routing violation, so the bands stay as they are. The congestion map (run r24) shows the
+hottest gcells in the two middle channels and in the south band, where the drain lanes and 132 pins meet.
+
+Timing. The released layout signs off at +17.7 ps (r12), so little was expected from the margin (design review, H1).
+Placed timing at SS with scan flops, clock gates, OCV and uncertainty gave +75.5 ps with every path group above
++60 ps, and the first routed layout met +34.4 ps at sign-off (run r24). The smaller die shortens the wires from the
+north pins and between the pairs more than the density lengthens the lanes and columns, so none of the levers of
+H1 was needed: no density or padding change, no tighter synthesis target and no RTL patch. ``compact/timing.patch``
+does not exist.
+
+The clock tree of the compact layout has one level more than the released one, and in run r24 it reached the port
+registers 6 to 20 ps later than in r12 (array inputs 217.8 / 222.5 / 226.8 ps min / mean / max at SS, against
+203.6 / 215.8 / 219.4 ps). A core that places the slice would see that in its clock to output and hold figures. The
+clock gates of the port registers therefore take their clock one tree level higher, and the few port registers on the
+ungated tree get a copy of their leaf buffer fed from the net above the trunk (``flow/compact/port_clock.tcl``). Every
+port group is then reached earlier than in r12 (run r25). The output registers then launch before the mean clock
+arrival, from which the shift-mode constraints count every output's hold, so they carry hold delay, and
+``arr_stall`` leaves the block later than in release 1.1 (345 against 298 ps at SS) though 35 ps earlier at its
+register.
+
+What differs from the released flow, and why:
+
+- The outline and the two pin pitches come from the derivative's own settings (``flow/compact/config.mk``).
+- ``scan_en`` is held at 0 in the flow, and shift-mode hold is repaired in passes of its own, as in the 950 MHz
+  grade, whose hooks the derivative reuses.
+- The port registers are clocked one tree level earlier, as above.
+- The floorplan check holds the utilization at 65% within 1% instead of 53%.
+
+Power grid. The same current of about 52 mW at TT flows through 19% less area, so each strap and rail segment carries
+about 24% more, and the rail segments between straps are no shorter. The static drop of 0.66% in r12 should rise to
+about 0.8%, far inside 3% (design review, H4), so the strap pitches are kept. The placed estimate gave 0.79% on VDD
+and 0.82% on VSS, and sign-off reads the routed figure.
+
+Released layouts. The scripts that the derivative shares with the released layouts (pins, outline and the floorplan
+check) changed only behind settings that the released layouts do not set. Before they changed, a reference of the
+released layouts was written from the rebuild of that day by ``scripts/layout_reference.py`` into
+``released/layouts.txt``: die, rows, tracks, pins with their shapes, macros, blockages, M5 to M9 straps and vias, the
+1.1 and 1.2 abstracts item by item, and digests of the cells, the wires and each whole file. ``make signoff`` compares
+every rebuild with it, and the check fails on release 1.1's DEF with ``drain_data[0]`` moved one M5 track.

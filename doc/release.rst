@@ -1,6 +1,50 @@
 Accumulator memory slice: releases
 ==================================
 
+Release 1.3
+-----------
+
+Release 1.3 is a derivative for the next chip's core: release 1.1's function at 850 MHz in a compact outline of
+144.18 x 72.09 um (10,394 um2, 18.6% less area), closed and then Vt-recovered. The RTL is the released RTL with
+``eco/int8_range.patch``, and nothing differs at the ports, in the packets, the latencies, the budgets or the
+throughput. It is not a drop-in for release 1.1, because its outline, pin positions and abstract are new
+(integration notes, section Release 1.3). Releases 1.0, 1.1 and 1.2 rebuild unchanged, which ``make signoff``
+checks against a committed reference of their layouts (``released/layouts.txt``).
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+Layout settings and hooks       ``flow/compact/``, on top of the 850 MHz settings and the 950 MHz grade's
+                                hold hooks
+Build                           ``make compact-route`` (closed) and ``make compact-eco`` (Vt recovery) into
+                                ``build/compact``, targets in ``compact/compact.mk``
+Hand-off views                  built by ``make compact-eco-checks`` into ``build/compact/eco/views``: GDS,
+                                LEF, netlist, SPEF, Liberty at SS, TT and FF, stand-alone SDC of both modes
+                                at each corner
+Sign-off configurations         ``signoff/acc_slice_compact.toml`` (closed) and
+                                ``signoff/acc_slice_compact_eco.toml`` (Vt recovery), with
+                                ``design_compact.json`` and ``signoff/acc_slice_compact.limits.toml``
+==============================  ==========================================================================
+
+The outline is 259 rows of 2,590 sites, 65.5% starting utilization of the synthesized cells and macros. No RTL
+change, density change or tighter synthesis target was needed: the first layout met +34.4 ps at sign-off (run r24).
+The released layout's tree would have reached the port registers later than in release 1.1, so the derivative
+clocks them one tree level early (run r25). The closed layout meets +22.4 ps of setup at SS and +7.0 ps of hold at FF
+at sign-off, with 3.2% SLVT and a static drop of 0.70%. Its Vt recovery swaps 28,403 cells, reaches 87.3% RVT and
+cuts cell leakage at TT from 44.3 to 14.5 uW, with setup (+13.1 ps) and hold (+10.8 ps) met in every mode at every
+corner (run r26). Power at TT on the workload is 52.2 mW.
+
+Open in release 1.3: no check fails. Known and left:
+
+- The output registers launch about 35 ps before the mean clock arrival, so they carry hold delay for the shift-mode
+  budget, and ``arr_stall``'s clock to output at SS is 345 ps against 298 ps in release 1.1.
+- After the Vt recovery 386 endpoints lie within 20 ps of the period at SS.
+- The bands between the macros and the die edge hold cells at about 80% of their rows, since the macros' row halos
+  take about 1,000 um2 of the core.
+- The congestion map counts guide boxes, not the router's own gcell figures, and reads high on M3 and M4.
+- DRC is sampled, and the SRAM figures rest on the SRAM's typical-only view, as in release 1.1.
+
+
 Release 1.2
 -----------
 
