@@ -160,6 +160,6 @@ H3   minor    Upright macros fit in one row only, so four pairs fix each   Four 
                                                                            was tried.
 H4   minor    The static drop rises with 24% more current per strap and    About 0.8% expected, far inside 3%, and the pitches are      Placed estimate 0.79% and
               rail segment.                                                kept.                                                        0.82% (r24); sign-off ``ir``
-                                                                                                                                        on both configurations (r25,
-                                                                                                                                        r26)
+                                                                                                                                        0.70% on both configurations
+                                                                                                                                        (r25, r26)
 ==== ======== ============================================================ ============================================================ ============================

@@ -381,9 +381,9 @@ Vt                                 SLVT at most 28% closed, RVT at least 35% aft
 IR drop, layers, throughput        3% per rail, signals on M1 to M7, no stall, 256 cycles
 =================================  ==========================================================================
 
-Size. The first synthesis of the patched RTL at 1.176 ns (``make compact-synth``) gives 27,521 cells, 7,035 of
-them registers, and 6,409.5 um2 of cells and macros by their LEF sizes (``make compact-outline``). At 65% that wants
-259.1 rows, and the row and site grid leaves three choices:
+Size. The first synthesis of the patched RTL at 1.176 ns (``make compact-synth``) gives 27,521 cells (27,513 by
+sign-off's count), 7,035 of them registers, and 6,409.5 um2 of cells and macros by their LEF sizes
+(``make compact-outline``). At 65% that wants 260.1 rows, and the row and site grid leaves three choices near it:
 
 =====  ===================  ===========  =======================  ==========
 Rows   Core (um)            Utilization  Die (um)                 Die (um2)
@@ -402,8 +402,9 @@ scripts place everything, since they find the outline and the macros by query. F
 at a pitch of 35.1 um (two rows would need 67.2 of the 69.93 um core height). Each channel inside a pair is
 35.1 - 2 x 8.36 - 0.54 = 17.84 um wide, and the macro band sits at y = 19.44 to 53.04 um, which leaves a north band of
 17.97 um and a south band of 18.36 um. Only two settings are new: the ten control pins between array columns 3 and 4
-and the 67 command and handshake pins between drain lanes 1 and 2 move to a pitch of 0.384 um (8 M5 tracks), because
-at the released pitches they would overlap their neighbours by up to 0.4 um on the narrower edge.
+and the 67 command and handshake pins between drain lanes 1 and 2 move to a pitch of 0.384 um (8 M5 tracks). At the
+released pitches the command pins would overlap drain lanes 1 and 2 by about 0.36 um, and the control pins would
+end 0.02 um from columns 3 and 4, less than one M5 track.
 
 The released closed layout (run r12) was measured by region after repair, clock tree and hold cells (``make
 compact-regions``), and set against the rows that the compact outline has in the same region. Rows stop 2.16 um short

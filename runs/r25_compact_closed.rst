@@ -113,7 +113,17 @@ At SS the cell leakage fell from 403.1 to 131.0 uW. Sign-off
    SIGNOFF PASS acc_slice_compact_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The worst path after the swaps is an array input: its hold cells went to RVT, and its register is now clocked
-earlier. 386 endpoints lie within 20 ps of the period at SS on the flow's extraction, against 1 in r25. Power at TT
+earlier. Setup slack of the 14,885 timed endpoints at SS in functional mode, on the flow's extraction
+(``make compact-profile``):
+
+==============  ======  ======  ======  =======  ========  ========  ==========
+Slack (ps)      0-20    20-40   40-60   60-100   100-200   200-400   400 and up
+==============  ======  ======  ======  =======  ========  ========  ==========
+r25 (closed)    0       3       56      273      562       772       13,219
+r26 (Vt)        386     226     105     264      342       626       12,936
+==============  ======  ======  ======  =======  ========  ========  ==========
+
+The swaps spend the slack that the closed layout had below 200 ps, as they are meant to. Power at TT
 is 52.17 mW and the static drop 0.70%. ``make compact-eco-checks`` passed: the own checks as above with RVT at
 87.3% against the floor of 35%, and the hand-off views with their check (``Views check: 0 failed``, each model's arcs
 within 2 ps or 2% of the block) and its bad cases.

@@ -14,7 +14,8 @@ without moving a cell or a wire (release 1.0). Release 1.1 adds the symmetric IN
 functional ECO on that database, and its database is the 850 MHz hand-off. Release 1.2 closes the same function at
 950 MHz from the RTL in the same outline, pins and grid, with its own Vt recovery, whose database is the 950 MHz
 hand-off. Release 1.3 closes release 1.1's function at 850 MHz in a 2:1 outline of 144.18 x 72.09 um at 65% starting
-utilization, with its own Vt recovery and views; it needs a new slot in the core. The map shows the 1.1 cells by Vt (RVT blue, LVT orange, SLVT red), with the SRAMs in grey:
+utilization, with its own Vt recovery and views, and needs a new slot in the core. The map shows the 1.1 cells by Vt
+(RVT blue, LVT orange, SLVT red), with the SRAMs in grey:
 
 ![Vt map of the ECO](doc/vt_eco.png)
 
@@ -35,8 +36,8 @@ level, so its flat timing is its own timing.
 
 RTL freeze: the RTL is frozen at commit `db4fad3` (27,378 synthesized cells, 6,347 um2 with the macros), and the
 outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 um and a core of 155.52 x 77.76 um.
-Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical. Releases 1.1 and
-1.2 change the RTL only through `eco/int8_range.patch`, applied to a copy. The 950 MHz grade and the compact
+Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical. Releases 1.1, 1.2
+and 1.3 change the RTL only through `eco/int8_range.patch`, applied to a copy. The 950 MHz grade and the compact
 outline needed no further RTL change.
 
 | Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r21) | Release 1.2, Vt recovery (r22) | Compact outline, closed (r25) | Release 1.3, Vt recovery (r26) |
