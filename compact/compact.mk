@@ -67,12 +67,17 @@ compact-eco: $(COMPACT_SRC)/applied $(COMPACT_DIR)/eco_settings.txt
 COMPACT_CLOSED_DEF := $(COMPACT_DIR)/flow/final.def
 COMPACT_CLOSED_NETLIST := $(COMPACT_DIR)/flow/final.v
 
-# The floorplan check with the derivative's target must fail on the released outline (52.9% against 65%)
+# The floorplan check with the derivative's target must fail on the released outline (52.9% against 65%). The DEF
+# and netlist are built by the derivative's own make, so they are named here without rules: the placed DEF in CI,
+# the routed one after routing.
 .PHONY: test-compact-floorplan-check
-test-compact-floorplan-check: $(COMPACT_DIR)/flow/placed.def
+COMPACT_FLOORPLAN_DEF := $(COMPACT_DIR)/flow/placed.def
+test-compact-floorplan-check:
+	@for file in $(COMPACT_FLOORPLAN_DEF) $(COMPACT_DIR)/flow/synth/acc_slice.v; do \
+	  test -f $$file || { echo "floorplan check: $$file is missing"; exit 1; }; done
 	@mkdir -p $(COMPACT_DIR)/checks
 	@python3 scripts/check_floorplan.py --target $(COMPACT_UTILIZATION) --lef $(filter-out %tech_1x_201209.lef,$(LEFS)) \
-	  --def $(COMPACT_DIR)/flow/placed.def --settings flow/config.mk --netlist $(COMPACT_DIR)/flow/synth/acc_slice.v \
+	  --def $(COMPACT_FLOORPLAN_DEF) --settings flow/config.mk --netlist $(COMPACT_DIR)/flow/synth/acc_slice.v \
 	  > $(COMPACT_DIR)/checks/floorplan_released.log; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^FAIL utilization: .* (target 65% within 1%)" $(COMPACT_DIR)/checks/floorplan_released.log; then \
@@ -86,7 +91,7 @@ compact-closed-checks: $(COMPACT_SRC)/applied
 	+$(COMPACT_MAKE) route-views
 	+$(COMPACT_MAKE) side-checks CHECK_DEF=$(COMPACT_CLOSED_DEF) CHECK_NETLIST=$(COMPACT_CLOSED_NETLIST)
 	+$(COMPACT_MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(COMPACT_CLOSED_DEF) test-floorplan-check test-clock-check
-	+$(MAKE) --no-print-directory test-compact-floorplan-check
+	+$(MAKE) --no-print-directory test-compact-floorplan-check COMPACT_FLOORPLAN_DEF=$(COMPACT_CLOSED_DEF)
 
 # Own checks on the Vt recovery (RVT at least 35%), and its hand-off views with their checks
 compact-eco-checks: $(COMPACT_SRC)/applied $(COMPACT_DIR)/eco_settings.txt
