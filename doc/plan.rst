@@ -419,7 +419,7 @@ South band      1,948               2,382                1,596               82%
 Total           5,116               6,512                4,363               79%
 ==============  ==================  ===================  ==================  =========================
 
-The channels hold their pair's datapath at about 67%, as the plan asked, and nothing of theirs has to move out. The
+The channels hold their pair's datapath at about 67%, as intended, and nothing of theirs has to move out. The
 bands cannot take theirs at 67%: the macros' row halos cost about 1,000 um2 of the 7,533 um2 of core that the macros
 leave, so the bands must run near 80%. We kept the halos, which give the SRAM pins and their hold cells room, and
 read the global route before changing anything (run r24). It routed with 1 overflowing track after the router's own

@@ -34,6 +34,10 @@ at sign-off, with 3.2% SLVT and a static drop of 0.70%. Its Vt recovery swaps 28
 cuts cell leakage at TT from 44.3 to 14.5 uW, with setup (+13.1 ps) and hold (+10.8 ps) met in every mode at every
 corner (run r26). Power at TT on the workload is 52.2 mW.
 
+``signoff run --release`` gave ``SIGNOFF PASS`` on both compact configurations, and ``make signoff`` from a clean
+checkout rebuilt all seven layouts, passed all seven configurations and every own check, the released-layout
+reference check included, and exited 0 (run r27).
+
 Open in release 1.3: no check fails. Known and left:
 
 - The output registers launch about 35 ps before the mean clock arrival, so they carry hold delay for the shift-mode

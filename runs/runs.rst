@@ -8,7 +8,8 @@ Rows r17 to r19 are the 950 MHz grade (release 1.2) at 1.052 ns: its first place
 recovery ECO. Rows r21 and r22 route the grade again inside release 1.1's edge obstructions, closed and
 Vt-recovered, and share one record. Rows r24 to r26 are the compact outline (release 1.3): its first layout, placed
 at +75.5 ps and routed, then the closed layout with its port registers clocked earlier and its Vt recovery, which
-share one record. Their areas are placed without taps in a 9,780 um2 core, against 12,093 um2 before.
+share one record, and r27 holds release 1.3's runs. Their areas are placed without taps in a 9,780 um2 core, against
+12,093 um2 before.
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -35,4 +36,5 @@ r23  7153483         release    +11.0      0          +8.9       3         0    
 r24  36e7acd         sign-off   +34.4      0          +7.3       1         0        5,079        r24_compact_first_layout.rst
 r25  fe78060         sign-off   +22.4      0          +7.0       2         0        5,106        r25_compact_closed.rst
 r26  fe78060         ECO        +13.1      0          +10.8      2         0        5,106        r25_compact_closed.rst
+r27  baa60e4         release    +13.1      0          +10.8      2         0        5,106        r27_release_1_3.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -70,8 +70,13 @@ three `SIGNOFF PASS` lines and passed every own check. Release 1.2 (run r23, `ru
 `signoff run --release` passed on both grade configurations (`SIGNOFF PASS acc_slice_950: 29 passed`,
 `SIGNOFF PASS acc_slice_950_eco: 30 passed`), and `make signoff` in a fresh clone of commit `7153483` rebuilt all five
 layouts byte for byte and their views in 83 minutes, gave all five `SIGNOFF PASS` lines and passed every own check,
-the comparison of the grade's abstract with release 1.1's included. Release 1.3: the release runs are recorded in
-run r27 (`runs/r27_release_1_3.rst`). `doc/release.rst` says what 1.0, 1.1, 1.2 and 1.3 contain.
+the comparison of the grade's abstract with release 1.1's included. Release 1.3 (run r27,
+`runs/r27_release_1_3.rst`): `signoff run --release` passed on both compact configurations
+(`SIGNOFF PASS acc_slice_compact: 29 passed`, `SIGNOFF PASS acc_slice_compact_eco: 30 passed`), and `make signoff`
+in a fresh clone of commit `baa60e4` rebuilt all seven layouts byte for byte and their views in 102 minutes, gave
+all seven `SIGNOFF PASS` lines, passed every own check and found the released layouts equal to their committed
+reference. A first clean run of commit `d784ee0` passed every sign-off too, but one own check could not find its
+input and the target failed; `baa60e4` mended it. `doc/release.rst` says what 1.0, 1.1, 1.2 and 1.3 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
