@@ -184,6 +184,10 @@ include g950/grade.mk
 # Compact outline, release 1.3
 include compact/compact.mk
 
+# Spare cells and a metal-only ECO on the compact outline, release 1.4
+include spare/spare.mk
+include spare/metal.mk
+
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 

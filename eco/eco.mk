@@ -12,6 +12,8 @@ ECO_SETUP_MARGIN := 10
 ECO_WNS_LOSS := 1
 ECO_SWAP_REGISTERS := 1
 ECO_SLEW_LIMIT := 300
+# Cells whose names match this expression keep their Vt (spare cells, which no path times)
+ECO_KEEP_NAMES ?=
 
 .PHONY: eco eco-timing
 
@@ -27,7 +29,7 @@ $(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $
 	@mkdir -p $(@D)
 	LIBS="$(SLOW_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_FUNC) SWAPS=$@.part \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WNS_LOSS=$(ECO_WNS_LOSS) ECO_SWAP_REGISTERS=$(ECO_SWAP_REGISTERS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
-	  $(ECO_SESSION) eco/vt_swap.tcl > $(ECO_DIR)/swap.log 2>&1 || (tail -30 $(ECO_DIR)/swap.log; exit 1)
+	  ECO_KEEP_NAMES='$(ECO_KEEP_NAMES)' $(ECO_SESSION) eco/vt_swap.tcl > $(ECO_DIR)/swap.log 2>&1 || (tail -30 $(ECO_DIR)/swap.log; exit 1)
 	mv $@.part $@
 	grep -E "^(Clock network|Candidates|Swapped|Setup)" $(ECO_DIR)/swap.log
 

@@ -71,6 +71,7 @@ proc cell_slew {pins} {
   return $worst
 }
 
+set keep_names [expr {[info exists ::env(ECO_KEEP_NAMES)] ? $::env(ECO_KEEP_NAMES) : ""}]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -78,6 +79,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] || [dict exists $clock_cells [$inst getName]]} {
+    continue
+  }
+  if {$keep_names ne "" && [regexp -- $keep_names [$inst getName]]} {
     continue
   }
   if {!$::env(ECO_SWAP_REGISTERS) && [get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
