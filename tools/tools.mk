@@ -163,6 +163,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(CURDIR)/$(ECO_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
 
+# Metal-only ECO of release 1.4: the flow's final report and GDS on its database
+METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	WORK_HOME=$(CURDIR)/$(METAL_DIR)/orfs OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/acc_slice.v
+
 # Synthesis of a patched copy of the RTL. $(1) output folder, $(2) RTL files.
 define synthesize
 	@mkdir -p $(1)
