@@ -141,3 +141,13 @@ $(METAL_DIR)/stage_slack_%.rpt: $(BASE_ODB) $(BASE_SPEF) eco/stage_slack.tcl $(S
 	@mkdir -p $(@D)
 	LIBS="$(ECO_LIBS_$*)" ODB=$(BASE_ODB) SPEF=$(BASE_SPEF) SDC=$(SDC_FUNC) CORNER=$* REPORT=$@ \
 	  $(ECO_SESSION) eco/stage_slack.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)
+
+# The same report on the metal revision, for the changed stage after the ECO
+.PHONY: metal-stage-slack-after
+metal-stage-slack-after: $(METAL_DIR)/stage_slack_after_ss.rpt $(METAL_DIR)/stage_slack_after_ff.rpt
+	cat $^
+
+$(METAL_DIR)/stage_slack_after_%.rpt: $(METAL_RESULTS)/6_final.odb $(METAL_DIR)/final.spef eco/stage_slack.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	LIBS="$(ECO_LIBS_$*)" ODB=$< SPEF=$(METAL_DIR)/final.spef SDC=$(SDC_FUNC) CORNER=$* REPORT=$@ \
+	  $(ECO_SESSION) eco/stage_slack.tcl > $@.log 2>&1 || (tail -30 $@.log; exit 1)

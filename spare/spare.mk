@@ -125,6 +125,10 @@ spare-metal-trial: $(METAL_SOURCE)/applied $(SPARE_DIR)/eco_settings.txt $(SPARE
 spare-metal-stage:
 	+$(SPARE_MAKE) metal-stage-slack
 
+.PHONY: spare-metal-stage-after
+spare-metal-stage-after:
+	+$(SPARE_MAKE) metal-stage-slack-after
+
 # Function of the metal revision. The reference model against the regenerated vectors, the directed test on the
 # twice-patched RTL, on the ECO netlist and on the netlists that must fail it (the base's, and the two planted
 # faults), the planted RTL faults, and the equivalence of the faults, which must be refuted.
@@ -229,3 +233,16 @@ metal-spare-check:
 	@test -f $(SPARE_DIR)/metal/work/changes.txt || { echo "spare check: the metal revision's change list is missing"; exit 1; }
 	awk '$$1 == "spare" { print $$2 }' $(SPARE_DIR)/metal/work/changes.txt > $(METAL_USED)
 	$(CHECK_SPARES) --def $(SPARE_DIR)/metal/final.def --used $(METAL_USED)
+
+# Spare map on the closed base, and on the metal revision with the spares in use
+.PHONY: spare-maps
+spare-maps: $(SPARE_DIR)/flow/spare_map.png $(SPARE_DIR)/metal/spare_map.png
+
+$(SPARE_DIR)/flow/spare_map.png: $(SPARE_CLOSED_DEF) scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py $< $(@:.png=.svg)
+	convert $(@:.png=.svg) -resize 1200x $@
+
+$(SPARE_DIR)/metal/spare_map.png: $(SPARE_DIR)/metal/final.def scripts/spare_map.py
+	awk '$$1 == "spare" { print $$2 }' $(SPARE_DIR)/metal/work/changes.txt > $(@D)/used_spares.map.txt
+	$(PYTHON) scripts/spare_map.py $< $(@:.png=.svg) --used $(@D)/used_spares.map.txt
+	convert $(@:.png=.svg) -resize 1200x $@

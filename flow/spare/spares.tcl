@@ -143,7 +143,7 @@ dict for {region counts} $plan {
   # Tie nets, shared round robin by the group's cells
   set tie_nets {}
   foreach tie $group($region,tie) {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block "[$tie getName]_low"]
     [$tie findITerm L] connect $net
     lappend tie_nets $net
   }
