@@ -159,9 +159,11 @@ ci: check-tools
 	@mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory ci-compact > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory ci-spare > $(BUILD)/ci_spare.log 2>&1 & spare=$$!; \
 	$(MAKE) --no-print-directory ci-released || status=1; \
 	wait $$compact || { echo "ci: the compact outline's checks failed"; status=1; }; \
-	cat $(BUILD)/ci_compact.log; exit $$status
+	wait $$spare || { echo "ci: the spare outline's checks failed"; status=1; }; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_spare.log; exit $$status
 
 ci-released: signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco eco-int8 \
 	eco-int8-function eco-int8-fault signoff-function-int8 g950-ci-flow g950-placed-lef-compare
@@ -194,8 +196,9 @@ include scripts/profile.mk
 # Released layouts against their committed reference
 include scripts/reference.mk
 
-# Whole sign-off on the seven layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, the 950 MHz
-# grade and its Vt recovery, then the compact outline and its Vt recovery), each followed by the own checks that
+# Whole sign-off on the ten layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, the 950 MHz
+# grade and its Vt recovery, the compact outline and its Vt recovery, then the compact outline with spares, its Vt
+# recovery and the metal revision on it), each followed by the own checks that
 # sign-off does not make, and then the released layouts against their committed reference. Every step runs, and the
 # target fails if any of them failed.
 .PHONY: signoff own-checks
@@ -207,8 +210,11 @@ SIGNOFF_950_OUT := $(BUILD)/signoff/acc_slice_950
 SIGNOFF_950_ECO_OUT := $(BUILD)/signoff/acc_slice_950_eco
 SIGNOFF_COMPACT_OUT := $(BUILD)/signoff/acc_slice_compact
 SIGNOFF_COMPACT_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_eco
+SIGNOFF_SPARE_OUT := $(BUILD)/signoff/acc_slice_compact_spare
+SIGNOFF_SPARE_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_spare_eco
+SIGNOFF_METAL_OUT := $(BUILD)/signoff/acc_slice_compact_metal
 
-signoff: route-views eco eco-int8 g950-eco compact-eco
+signoff: route-views eco eco-int8 g950-eco compact-eco spare-metal
 	status=0; \
 	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -224,6 +230,12 @@ signoff: route-views eco eco-int8 g950-eco compact-eco
 	$(MAKE) --no-print-directory compact-closed-checks || status=1; \
 	signoff run signoff/acc_slice_compact_eco.toml -j 8 --out $(SIGNOFF_COMPACT_ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
+	signoff run signoff/acc_slice_compact_spare.toml -j 8 --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-closed-checks || status=1; \
+	signoff run signoff/acc_slice_compact_spare_eco.toml -j 8 --out $(SIGNOFF_SPARE_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-eco-checks || status=1; \
+	signoff run signoff/acc_slice_compact_metal.toml -j 8 --out $(SIGNOFF_METAL_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-metal-checks || status=1; \
 	$(MAKE) --no-print-directory released-reference-check test-released-reference-check || status=1; \
 	exit $$status
 

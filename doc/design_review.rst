@@ -142,15 +142,15 @@ derivative was built. No RTL change was needed (run r24), so the levers of H1 be
 Id   Severity Failing case                                                 Fix                                                          Covered by
 ==== ======== ============================================================ ============================================================ ============================
 H1   serious  The plan expected no RTL change on about 1% of margin: the   Placed timing by path group is read first, and the levers    Placed timing by group
-              released layout signs off at +17.7 ps (r12), and the lanes'  are ordered: placement density and padding from the         (+75.5 ps, every group above
+              released layout signs off at +17.7 ps (r12), and the lanes'  are ordered: placement density and padding from the          (+75.5 ps, every group above
               product stage and the columns' X1 to X2 paths are the ones   congestion map, then synthesis at a tighter target period,   +60 ps, r24); sign-off setup
               that 67% density lengthens, while SLVT stays at most 28%     then an RTL patch under the 950 MHz section's rules. None    of the closed layout and of
               and the Vt recovery needs slack to reach 35% RVT.            was needed: the smaller die shortened more wire than the     the Vt recovery (r25, r26)
                                                                            density added.
 H2   serious  Making the shared floorplan, pin and grid scripts serve a    A committed reference of the released layouts                ``make signoff``
-              second outline could move a released pin by one M5 track,   (``released/layouts.txt``), written by                       (``released-reference-check``)
+              second outline could move a released pin by one M5 track,    (``released/layouts.txt``), written by                       (``released-reference-check``)
               and the 1.2 LEF comparison and the 1.1 frozen table compare  ``scripts/layout_reference.py`` before any shared script     and its moved-pin case
-              against layouts rebuilt by the same scripts.                 changed, is compared with every rebuild in ``make signoff``. (``test-released-reference-
+              against layouts rebuilt by the same scripts.                 changed, is compared with each rebuild in ``make signoff``.  (``test-released-reference-
                                                                            Shared scripts changed only behind settings that the         check``); r27
                                                                            released layouts do not set.
 H3   minor    Upright macros fit in one row only, so four pairs fix each   Four upright pairs in one row. The cell area of r12 by       ``make compact-regions``;
@@ -162,4 +162,42 @@ H4   minor    The static drop rises with 24% more current per strap and    About
               rail segment.                                                kept.                                                        0.82% (r24); sign-off ``ir``
                                                                                                                                         0.70% on both configurations
                                                                                                                                         (r25, r26)
+==== ======== ============================================================ ============================================================ ============================
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+The plan for spare cells and the first metal-only ECO (architecture, section Release 1.4) was worked through before
+the spares were placed.
+
+==== ======== ============================================================ ============================================================ ============================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ============================
+J1   serious  The frozen table kept base_layers against the closed layout  The closed layout with spares is the closed base             Sign-off frozen on
+              with spares, but the ECO starts from its Vt recovery, which  (acc_slice_compact_spare) and its Vt recovery is the base    acc_slice_compact_metal
+              swaps most cells to RVT, so base_layers would fail on every  (acc_slice_compact_spare_eco), the database for tape-out.    (r32)
+              swapped cell that the ECO never touched.                     The metal revision's frozen table starts from the base's
+                                                                           DEF.
+J2   serious  The changed stage was to be chosen on the closed layout's    The stage was chosen on the base's timing at SS and FF (make Stage slack before and after
+              timing, but the Vt recovery spends the slack of such paths,  spare-metal-stage). The lanes' result registers keep 10.6 to (r31, r32); sign-off setup
+              and the ECO cannot swap back. Clearing the sign of 0x8000    12.1 ps at SS and cannot take it; the drain output registers at SS and hold at FF on the
+              needs a 15-bit zero test and one more gate, and every        keep 189 to 296 ps, so the change and the RTL patch go       metal revision
+              compared bit gains a load.                                   there. One lane was tried first (r31).
+J3   serious  Release 1.1's routing method held only V7 to M9: the router  The changed nets are routed in a scratch session from the    Sign-off frozen layers item
+              moves neighbouring nets and clock trunks whatever their      patched DEF, with every other net made special and its wires on the metal revision; make
+              marking, and rerouting a touched net whole removes its       fixed, on M2 to M4. Nets that only gain a load keep their    spare-metal (wires.txt,
+              upper-layer segments.                                        wiring, and the result is spliced into the DEF. No other net splice.log) (r32)
+                                                                           moved. One kept net was still rerouted, which removed an M5
+                                                                           jog, so layers names V0 and V5 to V9.
+J4   serious  About 18 spares a region over 18 regions cannot repeat the   Each region is sized from the 1.1 change class               Spare check by region and
+              1.1 change in metal, which needs five flops at command       (flow/spare/plan.txt): five flops and 40 gates at command    kind on the closed base and
+              decode and three in each lane, each with a hold mux from     decode, three flops and 25 gates with two four-input NOR in  the base (r28, r29, r30)
+              spare gates.                                                 each lane, one flop and 12 gates at the drain port, in each
+                                                                           column's part of the north band and in each channel. 350
+                                                                           cells and 39.6 um2 with the ties.
+J5   minor    A spare scan flop has its scan input from the chain, its     Spare flops are checked as D tied, QN loading only the next  Spare check with its bad
+              enable on scan_en, its clock from the tree and QN on the     scan input (through hold buffers at most), clock on the      inputs; Vt check (r29, r30)
+              next scan input, so the rule of tied inputs and unloaded     ungated tree and LVT. They are held once the chains are cut
+              outputs fails every correct spare flop. Repair could resize  again after the tree, and the Vt recovery keeps cells named
+              it and the Vt swap make it RVT.                              spare_*.
 ==== ======== ============================================================ ============================================================ ============================

@@ -213,10 +213,36 @@ With ReLU, a word with its sign bit set that is not a NaN becomes ``+0``. A subn
 of the same sign. The exact product of the word and the column's BF16 scale is rounded to 8 significant bits with ties to
 even and an unbounded exponent. A NaN word or scale, or a zero times an infinity, gives ``0x7FC0``. A rounded result whose
 magnitude is at least ``2^128``, infinities included, becomes the largest finite BF16 of its sign (``0x7F7F`` or ``0xFF7F``).
-One below ``2^-126`` becomes a zero of its sign. Zeros keep the sign of the product.
-ReLU acts on the word only, so a word that ReLU made ``+0`` times a negative scale gives ``-0`` (``0x8000``).
+One below ``2^-126`` becomes a zero of its sign. Up to release 1.4's base, zeros keep the sign of the product, and
+ReLU acts on the word only, so a word that ReLU made ``+0`` times a negative scale gives ``-0`` (``0x8000``). Release
+1.4's metal revision drains every BF16 zero as ``+0`` (see BF16 zeros below).
 A zero word (after ReLU or flushing) times an infinite scale gives ``0x7FC0``, as does an infinite word times a
 subnormal scale. A NaN word gives ``0x7FC0`` whatever its sign, with ReLU on or off.
+
+BF16 zeros
+~~~~~~~~~~
+
+The next chip's consumer counts only ``0x0000`` as a zero when it skips work, so from release 1.4's metal revision
+every BF16 zero drains as ``+0``: a result of ``0x8000`` leaves as ``0x0000``, and every other result, NaN and
+saturated results included, is unchanged. The rule is applied to every 16-bit field of ``drain_data`` as the beat is
+loaded into the output registers, without a configuration bit, because an INT8 field never holds ``0x8000``: it holds
+a value in ``[-128, 127]`` sign-extended to 16 bits, so a set bit 15 comes with bits 14 to 7 set as well.
+
+These results gave ``0x8000`` before the change:
+
+==========================================================  =========================================
+Case                                                        Example
+==========================================================  =========================================
+Negative word times a positive scale, product below 2^-126  ``0x8D800000`` (-2^-100) times ``0x0D80``
+Positive word times a negative scale, product below 2^-126  ``0x0D800000`` times ``0x8D80``
+Zero word times a negative scale, ReLU off                  ``0x00000000`` times ``0xBF80``
+Negative word made ``+0`` by ReLU, times a negative scale   ``0xBF800000`` with ReLU times ``0xBF80``
+``-0`` word times a positive scale                          ``0x80000000`` times ``0x3F80``
+Non-zero word times a zero or subnormal scale, other sign   ``0x3F800000`` times ``0x8000``
+==========================================================  =========================================
+
+Releases 1.0 to 1.3 and release 1.4's base drain these as ``0x8000``, and release 1.4's metal revision as
+``0x0000``. Nothing else differs between them at the ports.
 
 Hazards and ordering
 --------------------

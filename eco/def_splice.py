@@ -56,13 +56,19 @@ def wiring(text):
         layer = words[0]
         rest = " ".join(words[1:])
         points = []
+        rectangle = False
         for token in re.finditer(r"\(([^)]*)\)|([A-Za-z_][\w\[\]]*)", rest):
-            if token.group(1) is not None:
+            if token.group(1) is not None and rectangle:
+                items.add((layer, "rect") + points[-1] + tuple(int(value) for value in token.group(1).split()))
+                rectangle = False
+            elif token.group(1) is not None:
                 values = token.group(1).split()
                 x = points[-1][0] if values[0] == "*" else int(values[0])
                 y = points[-1][1] if values[1] == "*" else int(values[1])
                 points.append((x, y))
-            elif token.group(2) in ("RECT", "MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE"):
+            elif token.group(2) == "RECT":
+                rectangle = True
+            elif token.group(2) in ("MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE"):
                 continue
             else:
                 items.add(("via", token.group(2)) + points[-1])
@@ -71,12 +77,30 @@ def wiring(text):
     return items
 
 
+def covered(item, pieces):
+    """Whether a wire segment lies on colinear segments of the same layer, as when a new branch splits it."""
+    if item[0] == "via" or item[1] == "rect":
+        return False
+    layer, (x1, y1), (x2, y2) = item
+    axis = 0 if y1 == y2 else 1
+    if (axis == 0) == (x1 == x2) and x1 != x2:
+        return False
+    spans = sorted((min(a[axis], b[axis]), max(a[axis], b[axis])) for piece in pieces if piece[0] == layer
+                   and piece[1] != "rect" for a, b in [piece[1:3]] if a[1 - axis] == b[1 - axis] == (x1, y1)[1 - axis])
+    reach = min((x1, y1)[axis], (x2, y2)[axis])
+    for low, high in spans:
+        if low <= reach < high:
+            reach = high
+    return reach >= max((x1, y1)[axis], (x2, y2)[axis])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layers", nargs="+", required=True, help="layers and vias that new wiring may use")
     args = parser.parse_args()
 
     changes = {}
@@ -116,11 +140,14 @@ def main():
         if pins > 1 and not new_wiring:
             failures.append(f"net {name}: {pins} pins and no wiring")
             continue
+        old_wiring = wiring(old) if kind == "touched" else set()
         if kind == "touched":
-            old_wiring = wiring(old)
-            missing = old_wiring - new_wiring
+            missing = {item for item in old_wiring - new_wiring if not covered(item, new_wiring)}
             state = "kept" if not missing else f"{len(missing)} of {len(old_wiring)} old pieces gone"
             print(f"net {name}: touched, old wiring {state}, {len(new_wiring - old_wiring)} new pieces")
+        outside = sorted({item[0] if item[0] != "via" else item[1] for item in new_wiring - old_wiring} - set(args.layers))
+        if outside:
+            failures.append(f"net {name}: new wiring on {' '.join(outside)}")
         for item in new_wiring:
             layers[item[0] if item[0] != "via" else item[1]] += 1
         replaced[key] = new

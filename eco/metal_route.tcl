@@ -65,9 +65,65 @@ foreach net [$block getNets] {
 }
 puts "Metal route: $held nets held with $shapes shapes, [dict size $routed] nets to route, [dict size $kept] keep their wiring"
 
-# Only the changed nets are routed, low in the stack
+# Only the changed nets are routed, low in the stack. A kept net that climbs above the top layer would be routed
+# again whole, so the router may use the layers up to its highest wire, which are blocked everywhere but around
+# the kept wires there.
+lassign [split $::env(METAL_LAYERS) -] bottom top
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top] getRoutingLevel]
+set detail_top $top
+set windows {}
+set margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+foreach net [$block getNets] {
+  if {![dict exists $kept [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend windows [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+      if {[$layer getRoutingLevel] > [[$tech findLayer $detail_top] getRoutingLevel]} {
+        set detail_top [$layer getName]
+      }
+    }
+  }
+}
+set die [$block getDieArea]
+for {set level [expr {$top_level + 1}]} {$level <= [[$tech findLayer $detail_top] getRoutingLevel]} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set xs [list [$die xMin] [$die xMax]]
+  foreach window $windows {
+    lappend xs [lindex $window 0] [lindex $window 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+    set ys [list [$die yMin] [$die yMax]]
+    foreach window $windows {
+      lassign $window wx1 wy1 wx2 wy2
+      if {$wx1 < $x2 && $wx2 > $x1} {
+        lappend ys $wy1 $wy2
+      }
+    }
+    set ys [lsort -integer -unique $ys]
+    foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
+      set open 0
+      foreach window $windows {
+        lassign $window wx1 wy1 wx2 wy2
+        if {$wx1 <= $x1 && $wx2 >= $x2 && $wy1 <= $y1 && $wy2 >= $y2} {
+          set open 1
+        }
+      }
+      if {!$open} {
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      }
+    }
+  }
+}
+puts "Metal route: [llength $windows] kept wire pieces above $top, detailed routing up to $detail_top"
+
 set_routing_layers -signal $::env(METAL_LAYERS)
 global_route -verbose
-lassign [split $::env(METAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(METAL_DRC) -verbose 1
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $detail_top -output_drc $::env(METAL_DRC) -verbose 1
 write_def $::env(ROUTED_DEF)

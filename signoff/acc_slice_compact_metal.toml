@@ -11,11 +11,10 @@ gds = "build/spare/metal/final.gds"
 [frozen]
 start = "build/spare/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = """BF16 zero drains as +0, built from each lane's spare gates at the drain output registers. The changed nets \
 are routed on M2 to M4 in a scratch session where every other net is fixed, and the nets that only gain a load keep \
-their wiring. The router still rerouted one such net that climbed to M5, which removed a 0.38 um M5 jog and its two \
-V4 vias, so the masks from V5 up (and V0) are unchanged"""
+their wiring, so the masks from V4 up (and V0) are unchanged"""
 
 [[goal]]
 figure = "cells_added"

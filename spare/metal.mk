@@ -12,6 +12,7 @@ METAL_STAGES := $(METAL_DIR)/synth/stages
 
 # The changed nets are routed on M2 to M4, below the clock trunks and the grid's straps
 METAL_LAYERS := M2-M4
+METAL_NEW_LAYERS := M2 M3 M4 VIA12 VIA23 VIA34
 METAL_LANES := 0 1 2 3
 
 .PHONY: metal metal-timing metal-equivalence
@@ -41,7 +42,7 @@ $(METAL_WORK)/routed.def: $(METAL_WORK)/patched.def $(STAMPS)/metal_route.sha256
 
 $(METAL_WORK)/spliced.def: $(METAL_WORK)/routed.def eco/def_splice.py
 	$(PYTHON) eco/def_splice.py --patched $(METAL_WORK)/patched.def --routed $< --changes $(METAL_WORK)/changes.txt \
-	  --out $@.part > $(METAL_WORK)/splice.log || (cat $(METAL_WORK)/splice.log; exit 1)
+	  --layers $(METAL_NEW_LAYERS) --out $@.part > $(METAL_WORK)/splice.log || (cat $(METAL_WORK)/splice.log; exit 1)
 	mv $@.part $@
 	tail -1 $(METAL_WORK)/splice.log
 

@@ -246,3 +246,20 @@ $(SPARE_DIR)/metal/spare_map.png: $(SPARE_DIR)/metal/final.def scripts/spare_map
 	awk '$$1 == "spare" { print $$2 }' $(SPARE_DIR)/metal/work/changes.txt > $(@D)/used_spares.map.txt
 	$(PYTHON) scripts/spare_map.py $< $(@:.png=.svg) --used $(@D)/used_spares.map.txt
 	convert $(@:.png=.svg) -resize 1200x $@
+
+# Own checks on the metal revision: equivalence with the twice-patched RTL, those of release 1.3, the function
+# checks, the spare check with the spares in use, its views, and its abstract against the base's
+.PHONY: spare-metal-checks signoff-function-metal ci-spare
+spare-metal-checks: $(METAL_SOURCE)/applied $(SPARE_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
+	+$(SPARE_METAL_MAKE) route-views eco metal metal-equivalence metal-side-checks metal-views
+	+$(MAKE) --no-print-directory metal-function metal-netlist-function metal-faults metal-spare-check spare-maps
+	$(PYTHON) scripts/compare_lef.py --reference $(SPARE_DIR)/eco/views/acc_slice.lef \
+	  --candidate $(SPARE_DIR)/metal/views/acc_slice.lef
+
+# Sign-off's function checks on the twice-patched RTL and testbench
+signoff-function-metal: $(METAL_SOURCE)/applied
+	signoff run signoff/acc_slice_compact_metal.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out $(BUILD)/signoff/function_metal
+
+# CI: the spare flow through placement, and the metal revision's function checks
+ci-spare: spare-ci-flow metal-function signoff-function-metal
