@@ -244,3 +244,43 @@ Clock to output at SS is 345 ps for ``arr_stall`` (298 ps in release 1.1), 394 p
 ``drain_valid`` and 386 ps for ``drain_data[0]``. ``arr_stall`` still meets the array budget at the block's own
 sign-off, with 16.1 ps to spare after the Vt recovery. ``rst_n`` needs 78 ps of hold after the edge at FF, less than
 in 1.1 (100 ps).
+
+Outputs during scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_en`` is high, every register of the slice shifts, and so do the output registers behind ``arr_stall``,
+``cmd_ready``, ``drain_valid`` and ``drain_data``, which toggle with the chains. The core's receivers of those
+outputs shift at the same time, so their scan enable selects their scan input and they need nothing from the
+functional outputs: no value, no setup and no hold, until ``scan_en`` falls for capture. Only ``scan_out[i]`` feeds a
+register in shift. The specification's shift limit nevertheless names every pin (40% of the shift period, minimum 0,
+from the mean clock arrival), and the shift-mode constraints apply it to every output. From release 1.3 the port
+registers are clocked one tree level early, about 35 ps before the mean arrival, so hold repair put delay cells on the
+outputs to meet that minimum. This is what ``arr_stall`` pays in release 1.3 and 1.4: 345 ps clock to output at SS
+against 298 ps in release 1.1. A limit that names only ``scan_out`` in shift would give those 47 ps back.
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+Release 1.4 is release 1.3 with 350 spare cells, for the tape-out of the compact outline, and a first metal-only
+revision of it. Its base is a drop-in for release 1.3: the abstract is release 1.3's (outline, pins, pin shapes, supply
+pins and obstructions), checked on the base's GDS against 1.3's obstructions and pins and by comparing the two LEFs,
+so a core that placed 1.3 takes 1.4 unchanged. The ports, packets, latencies, budgets, reset and scan chains are those
+of release 1.3. The metal revision is a drop-in for the base, with the same abstract, and changes only the masks from
+M1 to M4 and V1 to V3.
+
+==================  =====================================  ===================================================
+Views               Database                               Built by
+==================  =====================================  ===================================================
+Base (tape-out)     Vt recovery with spares (``build/      ``make spare-eco-checks``, into
+                    spare/eco``)                           ``build/spare/eco/views/``
+Metal revision      metal-only ECO on the base             ``make spare-metal-checks``, into
+                    (``build/spare/metal``)                ``build/spare/metal/views/``
+==================  =====================================  ===================================================
+
+Each set is the same as for release 1.1: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and standalone SDC per
+mode and corner. The metal revision differs at the ports in one way only: a BF16 zero drains as ``+0`` (interface
+specification, section BF16 zeros), where the base drains some zeros as ``0x8000``.
+
+The spares are named ``spare_<region>_<kind><index>`` and listed by region in the plan (section Release 1.4). The
+spare flops are part of the scan chains, so chain lengths change by up to one flop against release 1.3, and a chain's
+pattern must be generated from the netlist of the release that is placed.

@@ -462,3 +462,104 @@ released layouts was written from the rebuild of that day by ``scripts/layout_re
 ``released/layouts.txt``: die, rows, tracks, pins with their shapes, macros, blockages, M5 to M9 straps and vias, the
 1.1 and 1.2 abstracts item by item, and digests of the cells, the wires and each whole file. ``make signoff`` compares
 every rebuild with it, and the check fails on release 1.1's DEF with ``drain_data[0]`` moved one M5 track.
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+Releases 1.0 to 1.3 carry no spare cells, so any change after tape-out needs every mask again. Release 1.3 has not
+gone to tape-out, so release 1.4 gives it spare cells and proves them with a first metal-only ECO, in which a BF16
+result of ``0x8000`` drains as ``0x0000``. Releases 1.0 to 1.3 keep their RTL, scripts, databases and sign-off, and
+rebuild exactly (``released/layouts.txt`` now holds release 1.3's closed and Vt-recovered DEFs and its LEF too).
+
+=================  ===============================  ===========================================================
+Database           Sign-off configuration           What it is
+=================  ===============================  ===========================================================
+Closed base        ``acc_slice_compact_spare``      release 1.3's layout with spare cells (``build/spare/flow``)
+Base, for          ``acc_slice_compact_spare_eco``  its Vt recovery by the 1.3 method, spares kept at LVT
+tape-out                                            (``build/spare/eco``)
+Metal revision     ``acc_slice_compact_metal``      the BF16 zero change on the base, in metal only
+                                                    (``build/spare/metal``)
+=================  ===============================  ===========================================================
+
+All three include the locked limits of the compact outline. The closed base uses release 1.3's RTL, outline, pins,
+macros, grid, settings and flow (``flow/spare/config.mk`` includes ``flow/compact/config.mk``), with one added step
+after global placement that creates the spares (``flow/spare/spares.tcl``). Its abstract must equal release 1.3's,
+so the router keeps out of the edge band where 1.3 has no metal, by the release 1.2 method, and the views are checked
+against 1.3's obstructions and pins.
+
+Spare plan. Each region is sized from the largest change it must take in metal, which is the class of the 1.1 change:
+a configuration bit carried from command decode to the lanes, with five flops at command decode, three in each lane,
+and a hold mux built from spare gates for each spare flop that is used, because the spare flops sit on the ungated
+tree while those stages are gated. The plan is ``flow/spare/plan.txt``:
+
+=====================================  =====  =====  ======  =========  ====  ==========
+Region                                 Flops  Gates  Ties    Cells      um2   Groups
+=====================================  =====  =====  ======  =========  ====  ==========
+Command decode and tile control        5      40     3       48         5.6   1
+Drain lane with its result registers   3      25     2       30         3.4   4
+Drain port registers                   1      12     1       14         1.5   1
+Column part of the north band          1      12     1       14         1.5   8
+Pair channel                           1      12     1       14         1.5   4
+Total                                  30     296    24      350        38.9  18
+=====================================  =====  =====  ======  =========  ====  ==========
+
+The gates are inverters (INVx2), buffers (BUFx2), two-input NAND and NOR (x1), AOI22 and OAI22 (x1), and four-input
+NAND and NOR (xp25), each lane with two of the last; the flops are SDFHx1 and the ties TIELOx1, all LVT, so that an
+ECO on a near-critical path gets fast cells. A tie drives at most about 40 inputs (its limit is 46 fF), hence three
+ties at command decode and two in each lane. The 38.9 um2 are 0.40% of the core. The synthesized cells and macros
+are unchanged, so the utilization that the floorplan check counts stays at 65.5%. The larger groups sit in the south
+band, which is less full than the north band.
+
+Each group is placed by query: the registers of its logic (``u_command`` and ``u_control``; a lane's ``out_result``
+and its field of ``drain_data``; the drain port's control registers; a column's ``arr_data`` port and queue
+registers; the two columns of a channel) give a centre, the spares go on a small grid around it after global
+placement, and detailed placement legalizes them with the rest (``make spare-maps``). Gates and ties are
+``dont_touch`` from the start, and their tie nets too, so repair neither sizes nor buffers them. A spare flop has D
+tied, SE on ``scan_en`` and its clock on the ungated tree, and the chains take it like any other flop. It is held
+once the tree is built and the chains are cut again by clock gate (``flow/spare/scan_order.tcl``), because a held flop
+stops the tree builder and could not take a new scan input. The Vt recovery keeps every cell named ``spare_*``
+(``ECO_KEEP_NAMES``), since no path times a spare. The spare check (``scripts/check_spares.py``) holds all of this on
+the closed base and the base, and on the metal revision lists the spares in use.
+
+Function change. The next chip's consumer counts only ``0x0000`` as a zero, so the metal revision drains every BF16
+zero as ``+0`` (interface specification, section BF16 zeros). INT8 fields never hold ``0x8000``, so the rule needs no
+configuration bit. ``eco/bf16_zero.patch`` is applied after ``eco/int8_range.patch`` to a copy and changes the RTL at
+one register stage, the reference model, the vector generator and the testbench, which gains the directed test
+``bf16_zero``. The sign-off bench already has twelve runs, its maximum, so the metal revision's configuration runs the
+test as a bench of its own.
+
+Stage. The stage was chosen on the base's timing after its Vt recovery (``make spare-metal-stage``, design review
+J2). Clearing the sign of ``0x8000`` takes a zero test of bits 14 to 0 and one gate more, four levels with the lane's
+spares:
+
+``D15 = INV(OAI22(NAND4(z0, z1, z2, z3), NAND2(z4, z5), D15, D15))``, with ``z0 = NOR4(D3..D0)``,
+``z1 = NOR4(D7..D4)``, ``z2 = NOR2(D9, D8)``, ``z3 = NOR2(D11, D10)``, ``z4 = NOR2(D13, D12)``, ``z5 = INV(D14)``.
+
+=====================================  ==================  ==================
+Register (each lane)                   Setup at SS (ps)    Hold at FF (ps)
+=====================================  ==================  ==================
+Lane result register ``out_result``    10.6 to 12.1        23.1 to 37.9
+Drain output register ``drain_data``   188.9 to 295.5      53.6 to 54.5
+=====================================  ==================  ==================
+
+The lanes' result registers keep far less than the 80 ps that the change needs, so the zero test reads the D nets of
+the drain output registers, where a beat is loaded either from the lanes or from the queue. The RTL patch changes the
+same stage, since equivalence is proved register by register.
+
+Method. The ECO is a scripted stage on the base (``make spare-metal``) that rewires ten spares a lane and nothing
+else: no cell is added, removed, moved, resized or swapped, no filler is removed and the tree is untouched.
+
+1. ``eco/metal_edits.tcl`` connects each lane's spares on the base's database (``eco/metal_eco.tcl``) and lists the
+   changes: 60 nets gain a load, 12 lose a pin (the old sign nets and the lanes' tie nets), 40 are new.
+2. ``eco/metal_route.tcl`` routes them in a scratch session from the patched DEF, in which every other net is made
+   special and its wires become fixed shapes, so the router can neither move nor reroute it. The changed nets are
+   routed on M2 to M4. The 60 nets that only gain a load keep their wiring, so only their new branches are routed.
+   One of them climbed to M5, and the router routed such a net again whole, so the layers above M4 up to its highest
+   wire are opened only in windows around its old wire.
+3. ``eco/def_splice.py`` puts the changed nets' wiring into the patched DEF. It fails on a net whose pins differ
+   between the two DEFs, on a net left without wiring and on new wiring outside M2 to M4, and reports for each kept
+   net whether its old wiring survived.
+4. The spliced DEF becomes the database of the flow's final stage, which writes the report, extraction and GDS.
+
+One lane was tried first (run r31). The masks from V4 up (and V0) are unchanged, and sign-off's ``[frozen]`` table
+names exactly those layers.

@@ -263,3 +263,7 @@ signoff-function-metal: $(METAL_SOURCE)/applied
 
 # CI: the spare flow through placement, and the metal revision's function checks
 ci-spare: spare-ci-flow metal-function signoff-function-metal
+
+.PHONY: spare-metal-equivalence
+spare-metal-equivalence: $(METAL_SOURCE)/applied
+	+$(SPARE_METAL_MAKE) metal-equivalence
