@@ -151,11 +151,12 @@ include tests/assertions.mk
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-# The README's test command. The released designs' checks and the compact outline's flow run side by side, each
-# on its own build folder, once the patched sources that both copy are in place. The compact log is printed after.
+# The README's test command. The released designs' checks, the compact outline's flow and the spare outline's flow
+# with the metal revision's function checks run side by side, each on its own build folder, once the patched
+# sources that they copy are in place. The compact and spare logs are printed after.
 .PHONY: ci-released ci-compact
 ci: check-tools
-	$(MAKE) --no-print-directory eco-int8-source
+	$(MAKE) --no-print-directory eco-int8-source compact-source metal-source
 	@mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory ci-compact > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
