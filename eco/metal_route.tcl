@@ -66,62 +66,104 @@ foreach net [$block getNets] {
 puts "Metal route: $held nets held with $shapes shapes, [dict size $routed] nets to route, [dict size $kept] keep their wiring"
 
 # Only the changed nets are routed, low in the stack. A kept net that climbs above the top layer would be routed
-# again whole, so the router may use the layers up to its highest wire, which are blocked everywhere but around
-# the kept wires there.
+# again whole, so the router may use the layers up to its highest wire, but those layers and the cut layers below
+# them are blocked everywhere except around the kept nets' own old shapes.
 lassign [split $::env(METAL_LAYERS) -] bottom top
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top] getRoutingLevel]
 set detail_top $top
+set dbu [$block getDbUnitsPerMicron]
+# A window leaves a kept wire 0.2 um of its layer and a kept via 0.06 um of its cut layer, so that both keep their
+# spacing and are not routed again. With 0.01 um around the cuts the router rerouted two kept nets whole, and with
+# the cut layers open it put a new via on M5 beside a kept wire.
+set metal_margin [expr {round(0.2 * $dbu)}]
+set cut_margin [expr {round(0.06 * $dbu)}]
 set windows {}
-set margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+proc add_window {layer x1 y1 x2 y2} {
+  upvar windows windows metal_margin metal_margin cut_margin cut_margin
+  set margin [expr {[$layer getType] eq "CUT" ? $cut_margin : $metal_margin}]
+  dict lappend windows [$layer getName] [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+    [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
 foreach net [$block getNets] {
   if {![dict exists $kept [$net getName]] || [$net getWire] eq "NULL"} {
     continue
   }
   $iterator begin [$net getWire]
   while {[$iterator next $shape]} {
-    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-    if {[$layer getRoutingLevel] > $top_level} {
-      lappend windows [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
-      if {[$layer getRoutingLevel] > [[$tech findLayer $detail_top] getRoutingLevel]} {
-        set detail_top [$layer getName]
+    if {![$shape isVia]} {
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        add_window $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        if {[$layer getRoutingLevel] > [[$tech findLayer $detail_top] getRoutingLevel]} {
+          set detail_top [$layer getName]
+        }
       }
+      continue
+    }
+    set via [$shape getTechVia]
+    if {[[$via getTopLayer] getRoutingLevel] <= $top_level} {
+      continue
+    }
+    set via_box [$via getBBox]
+    set x [expr {[$shape xMin] - [$via_box xMin]}]
+    set y [expr {[$shape yMin] - [$via_box yMin]}]
+    foreach box [$via getBoxes] {
+      add_window [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }
+    if {[[$via getTopLayer] getRoutingLevel] > [[$tech findLayer $detail_top] getRoutingLevel]} {
+      set detail_top [[$via getTopLayer] getName]
     }
   }
 }
+
+# Blocked layers: the cut layer above the top layer up to the highest kept wire, over the whole die
 set die [$block getDieArea]
-for {set level [expr {$top_level + 1}]} {$level <= [[$tech findLayer $detail_top] getRoutingLevel]} {incr level} {
-  set layer [$tech findRoutingLayer $level]
-  set xs [list [$die xMin] [$die xMax]]
-  foreach window $windows {
-    lappend xs [lindex $window 0] [lindex $window 2]
+set region [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set blocked {}
+set top_number [[$tech findLayer $top] getNumber]
+set detail_number [[$tech findLayer $detail_top] getNumber]
+foreach layer [$tech getLayers] {
+  if {[$layer getNumber] > $top_number && [$layer getNumber] <= $detail_number} {
+    lappend blocked $layer
+  }
+}
+set obstructions 0
+foreach layer $blocked {
+  set holes [expr {[dict exists $windows [$layer getName]] ? [dict get $windows [$layer getName]] : {}}]
+  lassign $region rx1 ry1 rx2 ry2
+  set xs [list $rx1 $rx2]
+  foreach hole $holes {
+    lappend xs [expr {max($rx1, min($rx2, [lindex $hole 0]))}] [expr {max($rx1, min($rx2, [lindex $hole 2]))}]
   }
   set xs [lsort -integer -unique $xs]
   foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
-    set ys [list [$die yMin] [$die yMax]]
-    foreach window $windows {
-      lassign $window wx1 wy1 wx2 wy2
-      if {$wx1 < $x2 && $wx2 > $x1} {
-        lappend ys $wy1 $wy2
+    set ys [list $ry1 $ry2]
+    foreach hole $holes {
+      lassign $hole hx1 hy1 hx2 hy2
+      if {$hx1 < $x2 && $hx2 > $x1} {
+        lappend ys [expr {max($ry1, min($ry2, $hy1))}] [expr {max($ry1, min($ry2, $hy2))}]
       }
     }
     set ys [lsort -integer -unique $ys]
     foreach y1 [lrange $ys 0 end-1] y2 [lrange $ys 1 end] {
       set open 0
-      foreach window $windows {
-        lassign $window wx1 wy1 wx2 wy2
-        if {$wx1 <= $x1 && $wx2 >= $x2 && $wy1 <= $y1 && $wy2 >= $y2} {
+      foreach hole $holes {
+        lassign $hole hx1 hy1 hx2 hy2
+        if {$hx1 <= $x1 && $hx2 >= $x2 && $hy1 <= $y1 && $hy2 >= $y2} {
           set open 1
         }
       }
       if {!$open} {
         odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr obstructions
       }
     }
   }
 }
-puts "Metal route: [llength $windows] kept wire pieces above $top, detailed routing up to $detail_top"
+puts "Metal route: kept wires above $top open [llength [concat {*}[dict values $windows]]] windows, detailed routing up to\
+ $detail_top, $obstructions obstructions on [llength $blocked] layers"
 
 set_routing_layers -signal $::env(METAL_LAYERS)
 global_route -verbose
