@@ -174,27 +174,30 @@ the spares were placed.
 Id   Severity Failing case                                                 Fix                                                          Covered by
 ==== ======== ============================================================ ============================================================ ============================
 J1   serious  The frozen table kept base_layers against the closed layout  The closed layout with spares is the closed base             Sign-off frozen on
-              with spares, but the ECO starts from its Vt recovery, which  (acc_slice_compact_spare) and its Vt recovery is the base    acc_slice_compact_metal
-              swaps most cells to RVT, so base_layers would fail on every  (acc_slice_compact_spare_eco), the database for tape-out.    (r32)
+              with spares, but the ECO starts from its Vt recovery, which  (acc_slice_compact_spare) and its Vt recovery is the base    acc_slice_compact_metal,
+              swaps most cells to RVT, so base_layers would fail on every  (acc_slice_compact_spare_eco), the database for tape-out.    base_layers 0 changes (r32)
               swapped cell that the ECO never touched.                     The metal revision's frozen table starts from the base's
                                                                            DEF.
 J2   serious  The changed stage was to be chosen on the closed layout's    The stage was chosen on the base's timing at SS and FF (make Stage slack before and after
-              timing, but the Vt recovery spends the slack of such paths,  spare-metal-stage). The lanes' result registers keep 10.6 to (r31, r32); sign-off setup
-              and the ECO cannot swap back. Clearing the sign of 0x8000    12.1 ps at SS and cannot take it; the drain output registers at SS and hold at FF on the
-              needs a 15-bit zero test and one more gate, and every        keep 189 to 296 ps, so the change and the RTL patch go       metal revision
-              compared bit gains a load.                                   there. One lane was tried first (r31).
-J3   serious  Release 1.1's routing method held only V7 to M9: the router  The changed nets are routed in a scratch session from the    Sign-off frozen layers item
-              moves neighbouring nets and clock trunks whatever their      patched DEF, with every other net made special and its wires on the metal revision; make
-              marking, and rerouting a touched net whole removes its       fixed, on M2 to M4. Nets that only gain a load keep their    spare-metal (wires.txt,
-              upper-layer segments.                                        wiring, and the result is spliced into the DEF. No other net splice.log) (r32)
-                                                                           moved. One kept net was still rerouted, which removed an M5
-                                                                           jog, so layers names V0 and V5 to V9.
+              timing, but the Vt recovery spends the slack of such paths,  spare-metal-stage). The lanes' result registers keep 10.4 to (r31, r32); sign-off setup
+              and the ECO cannot swap back. Clearing the sign of 0x8000    13.6 ps at SS and cannot take it; the drain output registers at SS and hold at FF on the
+              needs a 15-bit zero test and one more gate, and every        keep 197 to 299 ps, so the change and the RTL patch go       metal revision
+              compared bit gains a load.                                   there. One lane was tried first (r31); after the change the
+                                                                           slowest lane keeps +70.7 ps.
+J3   serious  Release 1.1's routing method held only V7 to M9: the router  The changed nets are routed in a scratch session from the    Sign-off frozen layers items
+              moves neighbouring nets and clock trunks whatever their      patched DEF, with every other net made special and its wires on the metal revision;
+              marking, and rerouting a touched net whole removes its       fixed, on M2 to M4. Nets that only gain a load keep their    wires.txt and splice.log of
+              upper-layer segments.                                        wiring; where one climbs above M4, the layers up to its wire make spare-metal (r32)
+                                                                           are blocked except around its own shapes, so it is not
+                                                                           routed again whole. The result is spliced into the DEF, and
+                                                                           the splice fails on new wiring outside M2 to M4. No other
+                                                                           net moved, and V0, V4 to V9 and M5 to M9 are unchanged.
 J4   serious  About 18 spares a region over 18 regions cannot repeat the   Each region is sized from the 1.1 change class               Spare check by region and
               1.1 change in metal, which needs five flops at command       (flow/spare/plan.txt): five flops and 40 gates at command    kind on the closed base and
               decode and three in each lane, each with a hold mux from     decode, three flops and 25 gates with two four-input NOR in  the base (r28, r29, r30)
               spare gates.                                                 each lane, one flop and 12 gates at the drain port, in each
                                                                            column's part of the north band and in each channel. 350
-                                                                           cells and 39.6 um2 with the ties.
+                                                                           cells and 38.9 um2 with the ties.
 J5   minor    A spare scan flop has its scan input from the chain, its     Spare flops are checked as D tied, QN loading only the next  Spare check with its bad
               enable on scan_en, its clock from the tree and QN on the     scan input (through hold buffers at most), clock on the      inputs; Vt check (r29, r30)
               next scan input, so the rule of tied inputs and unloaded     ungated tree and LVT. They are held once the chains are cut

@@ -538,8 +538,8 @@ spares:
 =====================================  ==================  ==================
 Register (each lane)                   Setup at SS (ps)    Hold at FF (ps)
 =====================================  ==================  ==================
-Lane result register ``out_result``    10.6 to 12.1        23.1 to 37.9
-Drain output register ``drain_data``   188.9 to 295.5      53.6 to 54.5
+Lane result register ``out_result``    10.4 to 13.6        23.1 to 37.2
+Drain output register ``drain_data``   196.8 to 298.7      52.4 to 53.5
 =====================================  ==================  ==================
 
 The lanes' result registers keep far less than the 80 ps that the change needs, so the zero test reads the D nets of
@@ -554,8 +554,10 @@ else: no cell is added, removed, moved, resized or swapped, no filler is removed
 2. ``eco/metal_route.tcl`` routes them in a scratch session from the patched DEF, in which every other net is made
    special and its wires become fixed shapes, so the router can neither move nor reroute it. The changed nets are
    routed on M2 to M4. The 60 nets that only gain a load keep their wiring, so only their new branches are routed.
-   One of them climbed to M5, and the router routed such a net again whole, so the layers above M4 up to its highest
-   wire are opened only in windows around its old wire.
+   Two of them climb to M5 and M6, and the router routes such a net again whole when its top layer is M4, so it may
+   use the layers up to M6, which are blocked, with the cut layers V4 and V5, everywhere but around the kept wires
+   (0.2 um) and vias (0.06 um). The windows must be that wide: with 0.01 um around the vias the router again
+   rerouted both nets whole.
 3. ``eco/def_splice.py`` puts the changed nets' wiring into the patched DEF. It fails on a net whose pins differ
    between the two DEFs, on a net left without wiring and on new wiring outside M2 to M4, and reports for each kept
    net whether its old wiring survived.

@@ -1,6 +1,43 @@
 Accumulator memory slice: releases
 ==================================
 
+Release 1.4
+-----------
+
+Release 1.4 gives release 1.3 spare cells before its tape-out, and proves them with a first metal-only ECO. The
+base, release 1.3 with 350 spares and its own Vt recovery, is the tape-out database and a drop-in for release 1.3:
+same RTL, outline, pins, abstract, budgets and scan ports. The metal revision is the base with one function change
+made in metal only: every BF16 zero drains as ``+0`` (interface specification, section BF16 zeros). Releases 1.0 to
+1.3 rebuild unchanged, which ``make signoff`` checks against ``released/layouts.txt``, now with release 1.3's DEFs and
+LEF in it.
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+Spare plan and layout settings  ``flow/spare/`` (plan, creation after global placement, flop hold after the
+                                tree), on top of the compact outline's settings
+Function change                 ``eco/bf16_zero.patch``, applied after ``eco/int8_range.patch`` to a copy
+                                (RTL, reference model, vectors and the directed test ``bf16_zero``)
+Metal-only ECO                  ``eco/metal_edits.tcl``, ``metal_eco.tcl``, ``metal_route.tcl``,
+                                ``def_splice.py`` and ``metal_final.tcl``, run by ``spare/metal.mk``
+Build                           ``make spare-route`` (closed base), ``make spare-eco`` (base) and
+                                ``make spare-metal`` (metal revision) into ``build/spare``
+Hand-off views                  ``make spare-eco-checks`` into ``build/spare/eco/views`` (base) and
+                                ``make spare-metal-checks`` into ``build/spare/metal/views`` (metal revision)
+Sign-off configurations         ``signoff/acc_slice_compact_spare.toml``, ``_spare_eco.toml`` and
+                                ``_metal.toml``, with ``design_spare.json``, ``design_metal.json`` and
+                                ``signoff/acc_slice_compact.limits.toml``
+==============================  ==========================================================================
+
+The 350 spares (30 flops, 296 gates and 24 ties, 38.9 um2) are sized by region from the class of the release 1.1
+change and placed by query (run r28). The closed base meets +13.0 ps of setup and +3.5 ps of hold at sign-off (run
+r29), and the base +13.1 and +8.8 ps with 88.4% RVT (run r30). The metal revision rewires 40 spares, ten in each
+lane, at the drain output registers, where the base keeps 197 to 299 ps of setup at SS; the lanes' result registers,
+with 10 to 14 ps, could not take the four-level zero test (runs r31, r32). No cell is added, removed, moved, resized
+or swapped, and only the masks of M1 to M4 and V1 to V3 change.
+
+Open in release 1.4: see the README and the run records r28 to r33.
+
 Release 1.3
 -----------
 

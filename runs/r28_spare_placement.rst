@@ -25,22 +25,20 @@ channel0 to channel3 (18.54, 49.86), (53.63, 56.20),    754 each: both columns o
 ==================== ================================== ========================================
 
 Lanes 0 and 1 sit west of the middle and lanes 2 and 3 east of it, as their registers do. Every spare of
-the routed layout lies within 6 um of its group's centre (3.2 to 6.0 um at most, in x or y).
+the closed layout (run r29) lies within 6 um of its group's centre (3.2 to 6.0 um at most, in x or y).
 
 ==============================  ===============  ===============
 Figure                          r24/r25 (1.3)    r28 (1.4)
 ==============================  ===============  ===============
 Placed cells                    29,057           29,409
 Placed setup at SS              +75.5 ps         +74.7 ps
-Global route overflow           2 tracks         0
-Detailed routing violations     2,712 to 0       2,798 to 0
-Closed setup at SS (own timer)  +22.4 ps         +28.5 ps
-SLVT                            3.2%             3.0%
+SLVT at placement               5.0%             4.9%
 ==============================  ===============  ===============
 
-The 350 spares (38.9 um2) did not change the placed timing or the routing, and the floorplan check counts 65.5% on
-the synthesized cells, as for release 1.3. The spare check passed on the closed layout (``make spare-check``): 350
-spares by region and kind as planned, all LVT, every gate input and flop D on its region's tie net, every gate output
+The 350 spares (38.9 um2) did not change the placed timing, and the floorplan check counts 65.5% on the synthesized
+cells, as for release 1.3. Routing is in run r29, because the first routed layout of this placement had no edge
+keep-outs in force and its GDS had metal outside release 1.3's abstract. The spare check passed on the closed layout
+(``make spare-check``): 350 spares by region and kind as planned, all LVT, every gate input and flop D on its region's tie net, every gate output
 unloaded, and each spare flop's QN on the next scan input only. Hold repair put a delay cell or a buffer on eight of
 those links (``spare_command_flop0`` to ``flop4``, ``spare_channel1_flop0``, ``spare_north2_flop0`` and
 ``spare_north7_flop0``), which the check follows to a single scan input. Its five bad inputs were caught

@@ -9,7 +9,10 @@ recovery ECO. Rows r21 and r22 route the grade again inside release 1.1's edge o
 Vt-recovered, and share one record. Rows r24 to r26 are the compact outline (release 1.3): its first layout, placed
 at +75.5 ps and routed, then the closed layout with its port registers clocked earlier and its Vt recovery, which
 share one record, and r27 holds release 1.3's runs. Their areas are placed without taps in a 9,780 um2 core, against
-12,093 um2 before.
+12,093 um2 before. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
+placed), the closed base and the base, which share one record, the one-lane trial of the metal-only ECO and the
+metal revision, and r33 holds release 1.4's runs. Their figures are sign-off's, except r28 (placed) and r31 (the
+flow's own timing, not signed off).
 
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
 Run  Commit          Stage      WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC      Area um2     Record
@@ -37,4 +40,9 @@ r24  36e7acd         sign-off   +34.4      0          +7.3       1         0    
 r25  fe78060         sign-off   +22.4      0          +7.0       2         0        5,106        r25_compact_closed.rst
 r26  fe78060         ECO        +13.1      0          +10.8      2         0        5,106        r25_compact_closed.rst
 r27  baa60e4         release    +13.1      0          +10.8      2         0        5,106        r27_release_1_3.rst
+r28  b1faed4         placement  +74.7      0          not run    0         not run  4,850        r28_spare_placement.rst
+r29  cbd9061         sign-off   +13.0      0          +3.5       0         0        5,168        r29_spare_closed.rst
+r30  cbd9061         ECO        +13.1      0          +8.8       0         0        5,168        r29_spare_closed.rst
+r31  faf0cea         ECO        +10.0      0          +8.5       0         0        5,168        r31_metal_trial.rst
+r32  5177c37         ECO        +13.1      0          +8.8       0         0        5,168        r32_metal_revision.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

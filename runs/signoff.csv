@@ -74,6 +74,51 @@ acc_slice_compact_eco,setup_slack_ns,0.013137
 acc_slice_compact_eco,synth_cells,27513
 acc_slice_compact_eco,timed_endpoints,29778
 acc_slice_compact_eco,wire_length_um,154955
+acc_slice_compact_metal,bench_drain_cycles,256
+acc_slice_compact_metal,bench_small_tile_stall_cycles,21
+acc_slice_compact_metal,bench_stall_cycles,0
+acc_slice_compact_metal,cell_area_um2,5167.84
+acc_slice_compact_metal,core_area_um2,9780.41
+acc_slice_compact_metal,die_area_um2,10393.9
+acc_slice_compact_metal,excepted_endpoints,0
+acc_slice_compact_metal,exceptions,2
+acc_slice_compact_metal,hold_slack_ns,0.008819
+acc_slice_compact_metal,period_ns,1.176
+acc_slice_compact_metal,power_mw,52.1559
+acc_slice_compact_metal,setup_slack_ns,0.013071
+acc_slice_compact_metal,synth_cells,27584
+acc_slice_compact_metal,timed_endpoints,29838
+acc_slice_compact_metal,wire_length_um,158871
+acc_slice_compact_spare,bench_drain_cycles,256
+acc_slice_compact_spare,bench_small_tile_stall_cycles,21
+acc_slice_compact_spare,bench_stall_cycles,0
+acc_slice_compact_spare,cell_area_um2,5167.84
+acc_slice_compact_spare,core_area_um2,9780.41
+acc_slice_compact_spare,die_area_um2,10393.9
+acc_slice_compact_spare,excepted_endpoints,0
+acc_slice_compact_spare,exceptions,2
+acc_slice_compact_spare,hold_slack_ns,0.003504
+acc_slice_compact_spare,period_ns,1.176
+acc_slice_compact_spare,power_mw,52.8252
+acc_slice_compact_spare,setup_slack_ns,0.013049
+acc_slice_compact_spare,synth_cells,27513
+acc_slice_compact_spare,timed_endpoints,29838
+acc_slice_compact_spare,wire_length_um,158347
+acc_slice_compact_spare_eco,bench_drain_cycles,256
+acc_slice_compact_spare_eco,bench_small_tile_stall_cycles,21
+acc_slice_compact_spare_eco,bench_stall_cycles,0
+acc_slice_compact_spare_eco,cell_area_um2,5167.84
+acc_slice_compact_spare_eco,core_area_um2,9780.41
+acc_slice_compact_spare_eco,die_area_um2,10393.9
+acc_slice_compact_spare_eco,excepted_endpoints,0
+acc_slice_compact_spare_eco,exceptions,2
+acc_slice_compact_spare_eco,hold_slack_ns,0.008819
+acc_slice_compact_spare_eco,period_ns,1.176
+acc_slice_compact_spare_eco,power_mw,52.1405
+acc_slice_compact_spare_eco,setup_slack_ns,0.013071
+acc_slice_compact_spare_eco,synth_cells,27513
+acc_slice_compact_spare_eco,timed_endpoints,29838
+acc_slice_compact_spare_eco,wire_length_um,158347
 acc_slice_eco,bench_drain_cycles,256
 acc_slice_eco,bench_small_tile_stall_cycles,21
 acc_slice_eco,bench_stall_cycles,0

@@ -240,12 +240,12 @@ spare-maps: $(SPARE_DIR)/flow/spare_map.png $(SPARE_DIR)/metal/spare_map.png
 
 $(SPARE_DIR)/flow/spare_map.png: $(SPARE_CLOSED_DEF) scripts/spare_map.py
 	$(PYTHON) scripts/spare_map.py $< $(@:.png=.svg)
-	convert $(@:.png=.svg) -resize 1200x $@
+	convert $(@:.png=.svg) -resize 960x -colors 32 $@
 
 $(SPARE_DIR)/metal/spare_map.png: $(SPARE_DIR)/metal/final.def scripts/spare_map.py
 	awk '$$1 == "spare" { print $$2 }' $(SPARE_DIR)/metal/work/changes.txt > $(@D)/used_spares.map.txt
 	$(PYTHON) scripts/spare_map.py $< $(@:.png=.svg) --used $(@D)/used_spares.map.txt
-	convert $(@:.png=.svg) -resize 1200x $@
+	convert $(@:.png=.svg) -resize 960x -colors 32 $@
 
 # Own checks on the metal revision: equivalence with the twice-patched RTL, those of release 1.3, the function
 # checks, the spare check with the spares in use, its views, and its abstract against the base's
