@@ -36,7 +36,22 @@ lane, at the drain output registers, where the base keeps 197 to 299 ps of setup
 with 10 to 14 ps, could not take the four-level zero test (runs r31, r32). No cell is added, removed, moved, resized
 or swapped, and only the masks of M1 to M4 and V1 to V3 change.
 
-Open in release 1.4: see the README and the run records r28 to r33.
+``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations (run r33).
+
+Open in release 1.4: no check fails. Known and left:
+
+- The edge keep-outs that hold the base inside release 1.3's abstract cost the ``arr_stall`` output 25 ps of setup
+  (+13.0 ps at sign-off of the closed base, +38.0 ps without them).
+- The scratch routing of the metal revision reports about 35,000 violations, all between its temporary blockages on
+  V4 to M6 and the fixed wires of other nets and none on a changed net; sign-off's DRC of the result is clean.
+- The directed test ``bf16_zero`` runs as an extra bench, because the sign-off bench holds twelve runs at most, so
+  sign-off's gate simulation and release bars do not count it. The project runs it on the RTL and on the metal
+  revision's netlist.
+- The spare flops and their hold muxes are planned for a change of the 1.1 class, but no change has used a spare flop
+  yet.
+- As in release 1.3: ``arr_stall`` carries hold delay for the shift-mode limit (integration notes, section Outputs
+  during scan shift), the bands run near 80% of their rows, DRC is sampled, and the SRAM figures rest on the SRAM's
+  typical-only view.
 
 Release 1.3
 -----------
