@@ -13,3 +13,7 @@ exactly at eight threads, together with the seven layouts of releases 1.0 to 1.3
 The release bars include the die-area goal (10,394 um2 against at most 10,400 um2), the metal revision's goals of no
 cell added, removed, moved or resized, and the record. The directed test ``bf16_zero`` runs as an extra bench, which
 the release bars do not count; the project runs it on the RTL and on the metal revision's netlist itself.
+
+Two more draws of sign-off's DRC deck on the metal revision (``--only drc --seed 2`` and ``--seed 3``, 36 of the 120
+windows each) passed as well (``PASS drc 3 of 3 items passed`` in each). The draws may overlap, so at most 108 windows
+were checked there.
