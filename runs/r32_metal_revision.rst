@@ -86,3 +86,7 @@ the planted ECO faults (lane 3 left, and the zero test without bits 14 to 7) fai
 faults. Scan shift, the four-state reset, the Vt mix (88.4% RVT), the floorplan, the clock check and the views pass,
 the spare check finds exactly the 40 spares of the change in use and holds the other 310, and the metal revision's
 LEF equals the base's.
+
+Release 1.3's testbench expects ``0x8000`` for the cases of the interface specification's section BF16 zeros, so on
+the twice-patched RTL it fails the workload, random, corners, arith and range runs with ``expected 8000, got 0000``,
+as the change requires. It is not run on the metal revision; the twice-patched testbench is.
