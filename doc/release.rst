@@ -36,7 +36,9 @@ lane, at the drain output registers, where the base keeps 197 to 299 ps of setup
 with 10 to 14 ps, could not take the four-level zero test (runs r31, r32). No cell is added, removed, moved, resized
 or swapped, and only the masks of M1 to M4 and V1 to V3 change.
 
-``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations (run r33).
+``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations, and ``make signoff`` from a clean checkout
+rebuilt all ten layouts exactly, passed all ten configurations and every own check, the released-layout reference
+check included, and exited 0 (run r33).
 
 Open in release 1.4: no check fails. Known and left:
 

@@ -45,4 +45,5 @@ r29  cbd9061         sign-off   +13.0      0          +3.5       0         0    
 r30  cbd9061         ECO        +13.1      0          +8.8       0         0        5,168        r29_spare_closed.rst
 r31  faf0cea         ECO        +10.0      0          +8.5       0         0        5,168        r31_metal_trial.rst
 r32  5177c37         ECO        +13.1      0          +8.8       0         0        5,168        r32_metal_revision.rst
+r33  a5b3d92         release    +13.1      0          +8.8       0         0        5,168        r33_release_1_4.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -84,7 +84,13 @@ the comparison of the grade's abstract with release 1.1's included. Release 1.3 
 in a fresh clone of commit `baa60e4` rebuilt all seven layouts byte for byte and their views in 102 minutes, gave
 all seven `SIGNOFF PASS` lines, passed every own check and found the released layouts equal to their committed
 reference. A first clean run of commit `d784ee0` passed every sign-off too, but one own check could not find its
-input and the target failed; `baa60e4` mended it. `doc/release.rst` says what 1.0, 1.1, 1.2 and 1.3 contain.
+input and the target failed; `baa60e4` mended it. Release 1.4 (run r33, `runs/r33_release_1_4.rst`):
+`signoff run --release` passed on all three new configurations (`SIGNOFF PASS acc_slice_compact_spare: 29 passed`,
+`SIGNOFF PASS acc_slice_compact_spare_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_metal: 30 passed`), and
+`make signoff` in a fresh clone of commit `a5b3d92` rebuilt all ten layouts byte for byte and their views in 153
+minutes, gave all ten `SIGNOFF PASS` lines, passed every own check (the spare check and the metal revision's function
+checks included) and found releases 1.0 to 1.3 equal to their committed reference. `doc/release.rst` says what 1.0 to
+1.4 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
