@@ -79,10 +79,10 @@ The worst paths are the base's. ``files.synth`` is the synthesis of the twice-pa
 ``bf16_zero`` runs as a bench of its own, since the bench already has twelve runs. The two surviving mutants are the
 two of release 1.0 (testbench README).
 
-Own checks (``make spare-metal-checks``): eqcheck proves the ECO netlist equal to the twice-patched RTL. The directed
+Own checks (``make spare-metal-checks``): the equivalence check proves the ECO netlist equal to the twice-patched RTL. The directed
 test passes on the twice-patched RTL and on the ECO netlist, and fails on the base's netlist
 (``expected 0000, got 8000``, lane 0). The planted RTL faults (lane 3 left, and a zero test of bits 6 to 0 only) and
-the planted ECO faults (lane 3 left, and the zero test without bits 14 to 7) fail it, and eqcheck refutes both ECO
+the planted ECO faults (lane 3 left, and the zero test without bits 14 to 7) fail it, and the equivalence check refutes both ECO
 faults. Scan shift, the four-state reset, the Vt mix (88.4% RVT), the floorplan, the clock check and the views pass,
 the spare check finds exactly the 40 spares of the change in use and holds the other 310, and the metal revision's
 LEF equals the base's.

@@ -42,7 +42,7 @@ Every own check passed with its bad case caught: scan shift, the four-state rese
 layouts, the floorplan and clock checks, the views of the seven hand-offs with their stand-alone SDC, the footprint
 check and LEF comparison of the 950 MHz grade and of release 1.4's base, the spare check on the three spare layouts
 with its bad inputs, the metal revision's function checks (model, directed test on RTL and netlist, the base's netlist
-failing it, planted RTL and ECO faults, eqcheck on the ECO netlist and on both ECO faults) and the comparison of its
+failing it, planted RTL and ECO faults, the equivalence check on the ECO netlist and on both ECO faults) and the comparison of its
 LEF with the base's. All ten DEFs of the clone, the hand-off abstracts of releases 1.1, 1.2, 1.3 and 1.4 (base and
 metal revision) and the metal revision's slow model equal those of the project's tree byte for byte, apart from the
 writer's first line.
