@@ -2,9 +2,10 @@
 
 RELEASED_LAYOUTS := 1_0_closed=$(FLOW_OUT)/final.def 1_0_eco=$(ECO_DIR)/final.def 1_1=$(INT8_DIR)/final.def \
 	1_2_closed=$(G950_DIR)/flow/final.def 1_2_eco=$(G950_DIR)/eco/final.def \
-	1_3_closed=$(COMPACT_DIR)/flow/final.def 1_3_eco=$(COMPACT_DIR)/eco/final.def
+	1_3_closed=$(COMPACT_DIR)/flow/final.def 1_3_eco=$(COMPACT_DIR)/eco/final.def \
+	1_4_closed=$(SPARE_DIR)/flow/final.def 1_4_eco=$(SPARE_DIR)/eco/final.def 1_4_metal=$(SPARE_DIR)/metal/final.def
 RELEASED_ABSTRACTS := 1_1=$(INT8_DIR)/views/acc_slice.lef 1_2=$(G950_DIR)/eco/views/acc_slice.lef \
-	1_3=$(COMPACT_DIR)/eco/views/acc_slice.lef
+	1_3=$(COMPACT_DIR)/eco/views/acc_slice.lef 1_4=$(SPARE_DIR)/eco/views/acc_slice.lef
 RELEASED_REFERENCE := released/layouts.txt
 RELEASED_CHECK_DIR := $(BUILD)/checks/released
 
