@@ -191,6 +191,9 @@ include compact/compact.mk
 include spare/spare.mk
 include spare/metal.mk
 
+# Release 1.5: clock gates at the SRAM pins
+include lp/lp.mk
+
 # Timing profile: hold cells by cause, slack histograms, Vt mix and the cost of a Vt swap
 include scripts/profile.mk
 

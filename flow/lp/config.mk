@@ -1,0 +1,15 @@
+# Layout settings of release 1.5: release 1.4's base with a clock gate at each SRAM clock pin. The sixteen gates
+# leave the clock before the tree is built and are hung on it afterwards, beside their macros.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
+
+LP_FLOW_DIR := $(PROJECT_DIR)/flow/lp
+
+export BASE_PRE_CTS_TCL := $(PRE_CTS_TCL)
+export PRE_CTS_TCL = $(LP_FLOW_DIR)/pre_cts.tcl
+export LP_BASE_POST_CTS_TCL := $(BASE_POST_CTS_TCL)
+export POST_CTS_TCL = $(LP_FLOW_DIR)/post_cts.tcl
+export MACRO_CLOCK_TCL = $(LP_FLOW_DIR)/macro_clock.tcl
+
+# Gate delay into a macro pin at SS, the first guess for the tap's arrival
+export MACRO_GATE_DELAY = 40
