@@ -20,8 +20,15 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL)" XCH
 	  flow/g950/shift_hold.tcl flow/g950/post_detail_route.tcl $(SPARE_KEEPOUT)" EDGE_KEEPOUT=$(CURDIR)/$(SPARE_KEEPOUT) \
 	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_compact_lp.toml \
 	FLOORPLAN_SETTINGS=$(LP_SETTINGS) FLOORPLAN_TARGET=$(COMPACT_UTILIZATION) \
-	ECO_WNS_LOSS=$(COMPACT_ECO_WNS_LOSS) ECO_SETTINGS_FILE=$(SPARE_DIR)/eco_settings.txt ECO_KEEP_NAMES='^spare_' \
-	FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
+	ECO_WNS_LOSS=$(COMPACT_ECO_WNS_LOSS) ECO_SETTINGS_FILE=$(LP_DIR)/eco_settings.txt ECO_KEEP_NAMES='^spare_' \
+	ECO_KEEP_SCAN_ENABLE=1 FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
+
+# Vt recovery rules, those of release 1.4, with the scan enable tree kept at its Vt too
+LP_ECO_SETTINGS := $(SPARE_ECO_SETTINGS) ECO_KEEP_SCAN_ENABLE=1
+$(LP_DIR)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(LP_ECO_SETTINGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Sources: the metal revision's twice-patched RTL, testbench and tests, with the clock gate patch on top
 STAMP_SOURCES_lp_source = $(LP_PATCH)
@@ -49,5 +56,59 @@ lp-ci-flow: $(LP_SOURCE)/applied
 	+$(LP_MAKE) ci-flow
 
 # The base: Vt recovery of the closed layout by the release 1.4 method, into build/lp/eco
-lp-eco: $(LP_SOURCE)/applied $(SPARE_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
+lp-eco: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
 	+$(LP_MAKE) route-views eco
+
+LP_CLOSED_DEF := $(LP_DIR)/flow/final.def
+LP_CLOSED_NETLIST := $(LP_DIR)/flow/final.v
+LP_BASE_DEF := $(LP_DIR)/eco/final.def
+LP_BASE_NETLIST := $(LP_DIR)/eco/final.v
+
+# Own checks on the closed layout: those of release 1.4, and the spare check
+.PHONY: lp-closed-checks lp-eco-checks lp-equivalence
+lp-closed-checks: $(LP_SOURCE)/applied $(SPARE_KEEPOUT)
+	+$(LP_MAKE) route-views
+	+$(LP_MAKE) side-checks CHECK_DEF=$(LP_CLOSED_DEF) CHECK_NETLIST=$(LP_CLOSED_NETLIST)
+	+$(LP_MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(LP_CLOSED_DEF) test-floorplan-check test-clock-check
+	$(CHECK_SPARES) --def $(LP_CLOSED_DEF)
+
+# Own checks on the base (RVT at least 35%), the spare check, its views and the abstract against release 1.3's
+lp-eco-checks: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
+	+$(LP_MAKE) route-views
+	+$(LP_MAKE) eco-checks
+	$(CHECK_SPARES) --def $(LP_BASE_DEF)
+	$(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_3_LEF) --candidate $(LP_DIR)/eco/views/acc_slice.lef
+
+# The placed netlist against the thrice-patched RTL
+lp-equivalence: $(LP_SOURCE)/applied
+	+$(LP_MAKE) equivalence
+
+# BF16 zero test on the thrice-patched RTL, on the closed netlist and on the base's netlist. The locked testbench's
+# other runs are sign-off's bench and gate simulation.
+LP_BENCH_FILES := $(addprefix $(LP_SOURCE)/,$(INT8_BENCH_FILES))
+LP_FUNCTION_DIR := $(LP_DIR)/checks/function
+LP_ZERO_TEST = $(ASSERTION_TIMEOUT) $(1) --top acc_slice_tb $(LP_BENCH_FILES) $(2) +test=bf16_zero > $(3) 2>&1
+
+.PHONY: lp-function
+lp-function: $(LP_SOURCE)/applied $(GATE_MODELS)
+	@for file in $(LP_CLOSED_NETLIST) $(LP_BASE_NETLIST); do test -f $$file || { echo "release 1.5 function: $$file is missing"; exit 1; }; done
+	@mkdir -p $(LP_FUNCTION_DIR)
+	@status=0; \
+	$(call LP_ZERO_TEST,$(RTL_SIMULATE),$(LP_ICG_MODEL) $(MACRO_MODEL) $(LP_RTL),$(LP_FUNCTION_DIR)/rtl.log); \
+	$(call LP_ZERO_TEST,$(GATE_SIMULATE),$(LP_CLOSED_NETLIST) $(GATE_MODELS),$(LP_FUNCTION_DIR)/closed.log); \
+	$(call LP_ZERO_TEST,$(GATE_SIMULATE),$(LP_BASE_NETLIST) $(GATE_MODELS),$(LP_FUNCTION_DIR)/base.log); \
+	for run in rtl closed base; do \
+	  if $(call METAL_PASSED,$(LP_FUNCTION_DIR)/$$run.log); then echo "BF16 zero test, $$run: pass"; \
+	  else tail -5 $(LP_FUNCTION_DIR)/$$run.log; echo "BF16 zero test, $$run: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# Sign-off's function checks on the thrice-patched RTL and the locked testbench
+.PHONY: signoff-function-lp ci-lp
+signoff-function-lp: $(LP_SOURCE)/applied
+	signoff run signoff/acc_slice_compact_lp.toml --only lock,design,bench,coverage,mutants -j 8 \
+	  --out $(BUILD)/signoff/function_lp
+
+# Pictures for the run records
+.PHONY: lp-pictures
+lp-pictures: $(LP_SOURCE)/applied
+	+$(LP_MAKE) route-views vt-maps

@@ -80,8 +80,9 @@ dict for {name entry} $gates {
 detailed_placement
 
 # The tap is chosen by its driver's arrival and the gate's delay is known only once it is connected, so the
-# choice is made five times, each shifted by the last miss. Only taps within SRAM_CLOCK_REACH count, and one
-# micron of wire counts as 0.5 ps.
+# choice is made five times, each shifted by the last miss, and the round with the smallest miss is kept. Only
+# taps within SRAM_CLOCK_REACH count, and one micron of wire counts as 0.5 ps.
+set best_taps {}
 for {set round 0} {$round < 5} {incr round} {
   dict for {name entry} $gates {
     lassign $entry gate macro_pin
@@ -111,9 +112,26 @@ for {set round 0} {$round < 5} {incr round} {
     set pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
     set arrival [get_property $pin arrival_max_rise]
     dict set tap_targets $name [expr {[dict get $tap_targets $name] - ($arrival - $pin_target)}]
+    set miss [expr {abs($arrival - $pin_target)}]
+    if {![dict exists $best_taps $name] || $miss < [lindex [dict get $best_taps $name] 0]} {
+      dict set best_taps $name [list $miss [[$gate findITerm CLK] getNet]]
+    }
     puts [format "SRAM clock gate round %d: %s at %.1f ps from %s, aim %.1f ps" $round [get_full_name $pin] \
       $arrival [[[$gate findITerm CLK] getNet] getName] $pin_target]
   }
+}
+
+dict for {name entry} $best_taps {
+  set clock_pin [[lindex [dict get $gates $name] 0] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $entry 1]
+}
+estimate_parasitics -placement
+dict for {name entry} $gates {
+  lassign $entry gate macro_pin
+  set pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+  puts [format "SRAM clock gate kept: %s at %.1f ps from %s, aim %.1f ps" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [[[$gate findITerm CLK] getNet] getName] $pin_target]
 }
 
 # Repairs must leave the gates as they are
