@@ -48,6 +48,38 @@ while {[llength $frontier]} {
 }
 puts "Clock network: [dict size $clock_cells] cells kept"
 
+# Scan enable tree, where ECO_KEEP_SCAN_ENABLE is 1. The functional mode holds scan_en, so the swap sees neither
+# slack nor slew on it, and an RVT buffer there can push its far loads past the slew limit.
+if {[info exists ::env(ECO_KEEP_SCAN_ENABLE)] && $::env(ECO_KEEP_SCAN_ENABLE)} {
+  set scan_cells 0
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$lib_cell eq "" || [dict exists $clock_cells [$inst getName]]} {
+        continue
+      }
+      if {!([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        continue
+      }
+      dict set clock_cells [$inst getName] 1
+      incr scan_cells
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  puts "Scan enable tree: $scan_cells cells kept"
+}
+
 # Candidates with their pins. A register is judged at its data inputs too, since an RVT register also needs more
 # setup time.
 proc cell_slack {pins} {
