@@ -112,3 +112,4 @@ signoff-function-lp: $(LP_SOURCE)/applied
 .PHONY: lp-pictures
 lp-pictures: $(LP_SOURCE)/applied
 	+$(LP_MAKE) route-views vt-maps
+include lp/gating.mk
