@@ -46,8 +46,9 @@ module gating_monitor #(
     end
   end
 
-  // Pulses, with the enable as the macro samples it at the same edge
-  always @(posedge gated_clk iff known) begin
+  // Pulses, with the enable as the macro samples it at the same edge. The edge can be seen before the bench clock's
+  // in the same time step, so the first known enable is tested here too.
+  always @(posedge gated_clk iff (known || !$isunknown({enable, scan_en}))) begin
     pulses++;
     if (enable !== 1'b1 && scan_en !== 1'b1) begin
       error($sformatf("pulse in cycle %0d with %s %b and scan_en %b", cycle, ENABLE, enable, scan_en));
