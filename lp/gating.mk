@@ -3,7 +3,7 @@
 GATING_DIR := $(LP_DIR)/checks/gating
 GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_tb.sv
 GATING_BENCH_FILES := $(addprefix $(LP_SOURCE)/,$(INT8_BENCH_FILES))
-GATING_NETLIST := $(LP_DIR)/eco/final.v
+GATING_NETLIST ?= $(LP_DIR)/eco/final.v
 GATING_TESTS := workload random
 GATING_TIMEOUT := timeout 120
 GATING_CASE := tests/cases/lp/read_gate_tied_on.patch
