@@ -112,4 +112,6 @@ signoff-function-lp: $(LP_SOURCE)/applied
 .PHONY: lp-pictures
 lp-pictures: $(LP_SOURCE)/applied
 	+$(LP_MAKE) route-views vt-maps
+
+# Gating check of the SRAM clock pins
 include lp/gating.mk
