@@ -1,31 +1,42 @@
-# Macro clock gating of release 1.5 on the thrice-patched RTL and on the Vt recovery's netlist
+# Clock gating of release 1.5 on the thrice-patched RTL and on the Vt recovery's netlist
 
 GATING_DIR := $(LP_DIR)/checks/gating
-GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_tb.sv
+GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_cell_monitor.sv tests/gating/gating_tb.sv
 GATING_BENCH_FILES := $(addprefix $(LP_SOURCE)/,$(INT8_BENCH_FILES))
 GATING_NETLIST ?= $(LP_DIR)/eco/final.v
-GATING_TESTS := workload random
+GATING_TESTS := workload random reset
 GATING_TIMEOUT := timeout 120
-GATING_CASE := tests/cases/lp/read_gate_tied_on.patch
+
+# The random run is the one that enables every register-bank gate, so it alone must see each of them pulse
+GATING_FULL_TEST := random
+
+# The RTL has 108 instances of acc_clock_gate. The netlist must hold as many bound cells as it has x1 clock gates of
+# any Vt, so a gate swapped to a cell the bind does not name fails the count.
+GATING_RTL_GATES := 108
+GATING_NETLIST_GATES = $$(grep -cE '^ *ICGx1_ASAP7_75t_(L|R|SL) ' $(GATING_NETLIST))
 
 # $(1) folder, $(2) simulator command, $(3) design files and models, $(4) test
 define run_gating
 	$(GATING_TIMEOUT) $(2) --top gating_tb $(GATING_BENCH_FILES) $(GATING_BENCH) $(3) +test=$(4) +seed=1 \
-	  > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	  $$([ "$(4)" = $(GATING_FULL_TEST) ] && echo +every_gate_pulses) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
 endef
 
-# Every one of the sixteen pins must have its summary line
+# Every one of the sixteen pins must have its summary line, and the register-bank line must count every gate.
+# $(1) folder, $(2) label, $(3) expected register-bank gates
 define judge_gating
-	grep -E "^(u_sram_b[01]_m[0-3] [rw]clk: |ERROR|GATING|BENCH)" $(1)/sim.log || tail -20 $(1)/sim.log; \
+	grep -E "^(u_sram_b[01]_m[0-3] [rw]clk: |register-bank gates: |ERROR|GATING|BENCH)" $(1)/sim.log \
+	  || tail -20 $(1)/sim.log; \
+	gates=$$(sed -n 's/^register-bank gates: \([0-9]*\) gates, .*/\1/p' $(1)/sim.log); \
 	if [ "$$(cat $(1)/status)" = 0 ] && grep -q "^GATING PASS" $(1)/sim.log && ! grep -q "GATING FAIL" $(1)/sim.log \
-	  && [ "$$(grep -cE '^u_sram_b[01]_m[0-3] [rw]clk: [0-9]+ enabled cycles' $(1)/sim.log)" = 16 ]; then \
+	  && [ "$$(grep -cE '^u_sram_b[01]_m[0-3] [rw]clk: [0-9]+ enabled cycles' $(1)/sim.log)" = 16 ] \
+	  && [ -n "$$gates" ] && [ "$$gates" = "$(3)" ]; then \
 	  echo "gating check: $(2) passes"; \
 	else \
-	  echo "gating check: FAIL on $(2) (exit $$(cat $(1)/status))"; exit 1; \
+	  echo "gating check: FAIL on $(2) (exit $$(cat $(1)/status), $${gates:-no} of $(3) register-bank gates)"; exit 1; \
 	fi
 endef
 
-.PHONY: lp-gating-check lp-gating-check-rtl lp-gating-check-netlist test-lp-gating-check
+.PHONY: lp-gating-check lp-gating-check-rtl lp-gating-check-netlist
 
 lp-gating-check: lp-gating-check-rtl lp-gating-check-netlist
 
@@ -34,39 +45,56 @@ lp-gating-check-rtl: $(LP_SOURCE)/applied $(GATING_BENCH) $(LP_ICG_MODEL) $(MACR
 	@for test in $(GATING_TESTS); do \
 	  mkdir -p $(GATING_DIR)/rtl/$$test; \
 	  $(call run_gating,$(GATING_DIR)/rtl/$$test,$(RTL_SIMULATE),$(LP_ICG_MODEL) $(MACRO_MODEL) $(LP_RTL),$$test); \
-	  $(call judge_gating,$(GATING_DIR)/rtl/$$test,the RTL with $$test); \
+	  $(call judge_gating,$(GATING_DIR)/rtl/$$test,the RTL with $$test,$(GATING_RTL_GATES)); \
 	done
 
 lp-gating-check-netlist: $(LP_SOURCE)/applied $(GATING_BENCH) $(GATE_MODELS)
 	@test -f $(GATING_NETLIST) || { echo "gating check: $(GATING_NETLIST) is missing"; exit 1; }
+	@test "$(GATING_NETLIST_GATES)" -gt 0 || { echo "gating check: no x1 clock gate in $(GATING_NETLIST)"; exit 1; }
 	rm -rf $(GATING_DIR)/netlist
 	@for test in $(GATING_TESTS); do \
 	  mkdir -p $(GATING_DIR)/netlist/$$test; \
 	  $(call run_gating,$(GATING_DIR)/netlist/$$test,$(GATE_SIMULATE) -D GATING_NETLIST,$(GATING_NETLIST) $(GATE_MODELS),$$test); \
-	  $(call judge_gating,$(GATING_DIR)/netlist/$$test,the netlist with $$test); \
+	  $(call judge_gating,$(GATING_DIR)/netlist/$$test,the netlist with $$test,$(GATING_NETLIST_GATES)); \
 	done
 
-# The planted case ties the read gate on in acc_sram, so all eight rclk pins must fail and no wclk pin. The bench
-# alone is run on the same copy too, and its result is printed but not judged, because a gate that is always on
-# changes only power.
-GATING_BAD_DIR := $(GATING_DIR)/read_gate_tied_on
-GATING_BAD_RTL := $(addprefix $(GATING_BAD_DIR)/,$(LP_RTL_FILES))
-GATING_BAD_PINS := u_sram_b0_m0 rclk|u_sram_b0_m1 rclk|u_sram_b0_m2 rclk|u_sram_b0_m3 rclk|u_sram_b1_m0 rclk|u_sram_b1_m1 rclk|u_sram_b1_m2 rclk|u_sram_b1_m3 rclk
+# Planted cases, each a patch in tests/cases/lp with its test and the summary lines that must fail, and no others.
+# read_gate_tied_on ties the read gate of acc_sram on. The other two are sign-off's surviving mutants: the one-cycle
+# reset of the reset run leaves the unreset x1_valid unknown, and the unknown reaches every write enable, while the
+# stuck test enable pulses column 7's R stage in every cycle. The bench alone is run on each copy too, and its result
+# is printed but not judged, because none of these changes a port value.
+GATING_CASES := read_gate_tied_on forward_x1_valid_no_reset column7_r_gate_test_enable_high
+GATING_MACROS := u_sram_b0_m0 u_sram_b0_m1 u_sram_b0_m2 u_sram_b0_m3 u_sram_b1_m0 u_sram_b1_m1 u_sram_b1_m2 u_sram_b1_m3
+GATING_CASE_TEST_read_gate_tied_on := workload
+GATING_CASE_FAILS_read_gate_tied_on := $(addsuffix @rclk,$(GATING_MACROS))
+GATING_CASE_TEST_forward_x1_valid_no_reset := reset
+GATING_CASE_FAILS_forward_x1_valid_no_reset := $(addsuffix @wclk,$(GATING_MACROS))
+GATING_CASE_TEST_column7_r_gate_test_enable_high := workload
+GATING_CASE_FAILS_column7_r_gate_test_enable_high := gating_tb.bench.dut.g_column[7].u_column.u_r_gate.u_icg
 
-test-lp-gating-check: $(LP_SOURCE)/applied $(GATING_BENCH) $(GATING_CASE) $(LP_ICG_MODEL) $(MACRO_MODEL)
-	rm -rf $(GATING_BAD_DIR)
-	mkdir -p $(GATING_BAD_DIR)
-	cp -r $(LP_SOURCE)/rtl $(GATING_BAD_DIR)/
-	patch -d $(GATING_BAD_DIR) -p1 --quiet --no-backup-if-mismatch < $(GATING_CASE)
-	@$(call run_gating,$(GATING_BAD_DIR),$(RTL_SIMULATE),$(LP_ICG_MODEL) $(MACRO_MODEL) $(GATING_BAD_RTL),workload); \
-	fails=$$(grep -E '^u_sram_b[01]_m[0-3] [rw]clk: .* FAIL$$' $(GATING_BAD_DIR)/sim.log | sed 's/: .*//' | LC_ALL=C sort | paste -sd '|'); \
-	if [ "$$(cat $(GATING_BAD_DIR)/status)" != 0 ] && grep -q "^GATING FAIL [1-9]" $(GATING_BAD_DIR)/sim.log \
-	  && ! grep -q "^GATING PASS" $(GATING_BAD_DIR)/sim.log && [ "$$fails" = "$(GATING_BAD_PINS)" ]; then \
-	  grep -E ' FAIL$$|^GATING' $(GATING_BAD_DIR)/sim.log; \
-	  echo "gating check: read_gate_tied_on caught (exit $$(cat $(GATING_BAD_DIR)/status))"; \
+.PHONY: test-lp-gating-check $(addprefix test-lp-gating-check-,$(GATING_CASES))
+
+test-lp-gating-check: $(addprefix test-lp-gating-check-,$(GATING_CASES))
+
+# $(1) case, $(2) its folder
+define gating_case
+test-lp-gating-check-$(1): $(LP_SOURCE)/applied $(GATING_BENCH) tests/cases/lp/$(1).patch $(LP_ICG_MODEL) $(MACRO_MODEL)
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(LP_SOURCE)/rtl $(2)/
+	patch -d $(2) -p1 --quiet --no-backup-if-mismatch < tests/cases/lp/$(1).patch
+	@$$(call run_gating,$(2),$(RTL_SIMULATE),$(LP_ICG_MODEL) $(MACRO_MODEL) $(addprefix $(2)/,$(LP_RTL_FILES)),$(GATING_CASE_TEST_$(1))); \
+	fails=$$$$(grep -E ': [0-9]+ enabled cycles, .* FAIL$$$$' $(2)/sim.log | sed 's/: .*//' | LC_ALL=C sort | paste -sd '|'); \
+	if [ "$$$$(cat $(2)/status)" != 0 ] && grep -q "^GATING FAIL [1-9]" $(2)/sim.log && ! grep -q "^GATING PASS" $(2)/sim.log \
+	  && [ "$$$$fails" = "$(subst @, ,$(subst $(space),|,$(GATING_CASE_FAILS_$(1))))" ]; then \
+	  grep -E ' FAIL$$$$|^register-bank gates: |^GATING' $(2)/sim.log; \
+	  echo "gating check: $(1) caught (exit $$$$(cat $(2)/status))"; \
 	else \
-	  tail -30 $(GATING_BAD_DIR)/sim.log; echo "gating check: read_gate_tied_on missed (exit $$(cat $(GATING_BAD_DIR)/status))"; exit 1; \
+	  tail -30 $(2)/sim.log; echo "gating check: $(1) missed (exit $$$$(cat $(2)/status))"; exit 1; \
 	fi
 	@$(GATING_TIMEOUT) $(RTL_SIMULATE) --top acc_slice_tb $(GATING_BENCH_FILES) $(LP_ICG_MODEL) $(MACRO_MODEL) \
-	  $(GATING_BAD_RTL) +test=workload > $(GATING_BAD_DIR)/bench.log 2>&1; \
-	echo "bench alone on read_gate_tied_on (exit $$?): $$(tail -1 $(GATING_BAD_DIR)/bench.log)"
+	  $(addprefix $(2)/,$(LP_RTL_FILES)) +test=$(GATING_CASE_TEST_$(1)) > $(2)/bench.log 2>&1; \
+	echo "bench alone on $(1) (exit $$$$?): $$$$(tail -1 $(2)/bench.log)"
+endef
+
+$(foreach case,$(GATING_CASES),$(eval $(call gating_case,$(case),$(GATING_DIR)/$(case))))
