@@ -151,20 +151,22 @@ include tests/assertions.mk
 signoff-function:
 	signoff run signoff/acc_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
-# The README's test command. The released designs' checks, the compact outline's flow and the spare outline's flow
-# with the metal revision's function checks run side by side, each on its own build folder, once the patched
-# sources that they copy are in place. The compact and spare logs are printed after.
+# The README's test command. The released designs' checks, the compact outline's flow, the spare outline's flow
+# with the metal revision's function checks and release 1.5's flow with its gating check run side by side, each on
+# its own build folder, once the patched sources that they copy are in place. Their logs are printed after.
 .PHONY: ci-released ci-compact
 ci: check-tools
-	$(MAKE) --no-print-directory eco-int8-source compact-source metal-source
+	$(MAKE) --no-print-directory eco-int8-source compact-source metal-source lp-source
 	@mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory ci-compact > $(BUILD)/ci_compact.log 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory ci-spare > $(BUILD)/ci_spare.log 2>&1 & spare=$$!; \
+	$(MAKE) --no-print-directory ci-lp > $(BUILD)/ci_lp.log 2>&1 & lp=$$!; \
 	$(MAKE) --no-print-directory ci-released || status=1; \
 	wait $$compact || { echo "ci: the compact outline's checks failed"; status=1; }; \
 	wait $$spare || { echo "ci: the spare outline's checks failed"; status=1; }; \
-	cat $(BUILD)/ci_compact.log $(BUILD)/ci_spare.log; exit $$status
+	wait $$lp || { echo "ci: release 1.5's checks failed"; status=1; }; \
+	cat $(BUILD)/ci_compact.log $(BUILD)/ci_spare.log $(BUILD)/ci_lp.log; exit $$status
 
 ci-released: signoff-function model-check model-check-bad assertion-check assertion-check-bad ci-flow eco eco-int8 \
 	eco-int8-function eco-int8-fault signoff-function-int8 g950-ci-flow g950-placed-lef-compare
@@ -200,12 +202,13 @@ include scripts/profile.mk
 # Released layouts against their committed reference
 include scripts/reference.mk
 
-# Whole sign-off on the ten layouts (the 850 MHz closed design, its Vt recovery ECO and the INT8 ECO, the 950 MHz
-# grade and its Vt recovery, the compact outline and its Vt recovery, then the compact outline with spares, its Vt
-# recovery and the metal revision on it), each followed by the own checks that
-# sign-off does not make, and then the released layouts against their committed reference. Every step runs, and the
-# target fails if any of them failed.
-.PHONY: signoff own-checks
+# Whole sign-off on the thirteen layouts, each followed by the own checks that sign-off does not make, then the
+# released layouts against their committed reference. Two streams run side by side on seven threads each: releases
+# 1.0 to 1.2 (the 850 MHz closed design, its Vt recovery and the INT8 ECO, the 950 MHz grade and its Vt recovery),
+# and the compact outline with everything built on it (release 1.3, release 1.4's closed base, base and metal
+# revision, release 1.5's closed layout and its Vt recovery, the latter judged twice). The second stream alone reads
+# release 1.3's views, which its builds share. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff signoff-released signoff-compact own-checks
 SIGNOFF_OUT := $(BUILD)/signoff/acc_slice
 
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/acc_slice_eco
@@ -217,30 +220,52 @@ SIGNOFF_COMPACT_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_eco
 SIGNOFF_SPARE_OUT := $(BUILD)/signoff/acc_slice_compact_spare
 SIGNOFF_SPARE_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_spare_eco
 SIGNOFF_METAL_OUT := $(BUILD)/signoff/acc_slice_compact_metal
+SIGNOFF_LP_OUT := $(BUILD)/signoff/acc_slice_compact_lp
+SIGNOFF_LP_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_lp_eco
+SIGNOFF_LP_IR_OUT := $(BUILD)/signoff/acc_slice_compact_lp_ir
+SIGNOFF_JOBS := 7
 
-signoff: route-views eco eco-int8 g950-eco compact-eco spare-metal
+signoff: route-views eco eco-int8 g950-eco compact-eco spare-metal lp-eco
+	@mkdir -p $(BUILD)
 	status=0; \
-	signoff run signoff/acc_slice.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/acc_slice_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/acc_slice_eco_int8.toml -j 8 --out $(SIGNOFF_INT8_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-int8-checks || status=1; \
-	signoff run signoff/acc_slice_950.toml -j 8 --out $(SIGNOFF_950_OUT) || status=1; \
-	$(MAKE) --no-print-directory g950-closed-checks || status=1; \
-	signoff run signoff/acc_slice_950_eco.toml -j 8 --out $(SIGNOFF_950_ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory g950-eco-checks g950-lef-compare || status=1; \
-	signoff run signoff/acc_slice_compact.toml -j 8 --out $(SIGNOFF_COMPACT_OUT) || status=1; \
-	$(MAKE) --no-print-directory compact-closed-checks || status=1; \
-	signoff run signoff/acc_slice_compact_eco.toml -j 8 --out $(SIGNOFF_COMPACT_ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
-	signoff run signoff/acc_slice_compact_spare.toml -j 8 --out $(SIGNOFF_SPARE_OUT) || status=1; \
-	$(MAKE) --no-print-directory spare-closed-checks || status=1; \
-	signoff run signoff/acc_slice_compact_spare_eco.toml -j 8 --out $(SIGNOFF_SPARE_ECO_OUT) || status=1; \
-	$(MAKE) --no-print-directory spare-eco-checks || status=1; \
-	signoff run signoff/acc_slice_compact_metal.toml -j 8 --out $(SIGNOFF_METAL_OUT) || status=1; \
-	$(MAKE) --no-print-directory spare-metal-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	wait $$compact || status=1; \
+	cat $(BUILD)/signoff_compact.log; \
 	$(MAKE) --no-print-directory released-reference-check test-released-reference-check || status=1; \
+	exit $$status
+
+signoff-released:
+	status=0; \
+	signoff run signoff/acc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/acc_slice_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/acc_slice_eco_int8.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_INT8_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-int8-checks || status=1; \
+	signoff run signoff/acc_slice_950.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_950_OUT) || status=1; \
+	$(MAKE) --no-print-directory g950-closed-checks || status=1; \
+	signoff run signoff/acc_slice_950_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_950_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory g950-eco-checks g950-lef-compare || status=1; \
+	exit $$status
+
+signoff-compact:
+	status=0; \
+	signoff run signoff/acc_slice_compact.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-closed-checks || status=1; \
+	signoff run signoff/acc_slice_compact_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-eco-checks || status=1; \
+	signoff run signoff/acc_slice_compact_spare.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_SPARE_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-closed-checks || status=1; \
+	signoff run signoff/acc_slice_compact_spare_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_SPARE_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-eco-checks || status=1; \
+	signoff run signoff/acc_slice_compact_metal.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_METAL_OUT) || status=1; \
+	$(MAKE) --no-print-directory spare-metal-checks || status=1; \
+	signoff run signoff/acc_slice_compact_lp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_OUT) || status=1; \
+	$(MAKE) --no-print-directory lp-closed-checks || status=1; \
+	signoff run signoff/acc_slice_compact_lp_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory lp-eco-checks lp-equivalence lp-function lp-gating-check test-lp-gating-check || status=1; \
+	signoff run signoff/acc_slice_compact_lp_ir.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_IR_OUT) || status=1; \
 	exit $$status
 
 own-checks: route-views

@@ -108,6 +108,10 @@ signoff-function-lp: $(LP_SOURCE)/applied
 	signoff run signoff/acc_slice_compact_lp.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff/function_lp
 
+# CI: the flow through placement with its checks, the gating check on the RTL with its bad cases, and the function
+# sign-off
+ci-lp: lp-ci-flow lp-gating-check-rtl test-lp-gating-check signoff-function-lp
+
 # Pictures for the run records
 .PHONY: lp-pictures
 lp-pictures: $(LP_SOURCE)/applied

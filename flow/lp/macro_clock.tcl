@@ -1,5 +1,5 @@
 # SRAM clock gates onto the built tree. Each gate is placed beside its macro's clock pin and fed from the ungated
-# tree net whose arrival puts that pin about SRAM_CLOCK_LEAD before the mean register arrival, as the released
+# tree net whose arrival puts that pin about MACRO_CLOCK_LEAD before the mean register arrival, as the released
 # SRAM buffers did. The early clock covers most of the macro's input hold.
 
 set block [ord::get_db_block]
@@ -37,7 +37,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr count
 }
 set register_mean [expr {$sum / $count}]
-set pin_target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+set pin_target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
 puts [format "SRAM clock gates: register mean %.1f ps over %d clock pins, macro pin aim %.1f ps" \
   $register_mean $count $pin_target]
 
