@@ -204,3 +204,29 @@ J5   minor    A spare scan flop has its scan input from the chain, its     Spare
               outputs fails every correct spare flop. Repair could resize  again after the tree, and the Vt recovery keeps cells named
               it and the Vt swap make it RVT.                              spare_*.
 ==== ======== ============================================================ ============================================================ ============================
+
+Release 1.5: power recovery
+---------------------------
+
+The plan for gating the SRAM clocks (architecture, section Release 1.5) was worked through before the layout was
+built.
+
+==== ======== ============================================================ ============================================================ ============================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ============================
+K1   serious  The register banks' ICGx1 driving a 25 fF macro clock pin    The macro gates are ICGx8DC (26 ps of delay and 28 ps of     Sign-off clocks, hold at FF
+              gives about 300 ps of slew and 140 ps of delay at SS, about  slew into 26 fF at TT) in a wrapper of their own. A clock    and setup at SS on both
+              195 ps of slew at TT against sign-off's 60 ps clock-pin      hook of the release 1.5 build takes their clock pins off clk release 1.5 layouts; the
+              limit, and the delay uses up the lead that covers the        before the tree and hangs each on the tree net that gives    arrival of each macro pin
+              macros' input hold. The released hooks take off the tree     its macro pin the lead of about 50 ps, with the gate beside  against the register mean
+              only macro pins that sit on clk, so the tree builder would   its macro's pin. No own check of clock-pin slew is added,    (runs r34 and r36)
+              balance the gates like registers, each macro pin would land  because sign-off's clock check holds the slew at every clock
+              a gate delay after the mean, and hold at FF would fail on    pin.
+              about 350 macro input nets.
+K2   serious  Sign-off judges the static drop at the workload's power.     A third configuration, acc_slice_compact_lp_ir, signs off    Sign-off ir on
+              With gating each macro draws about 2.1 mW, so the drop would the Vt-recovered layout with the compact limits and 0.9 mW   acc_slice_compact_lp_ir (run
+              be judged at 70% of the specified 3 mW per SRAM. Entering    entered for each SRAM, so its drop is judged at about 3 mW   r36)
+              the missing 0.9 mW in the main configurations would add 7.2  per SRAM. The two main configurations judge the power
+              mW to power_mw too (DR9) and misstate the power against the  honestly. Its power_mw is marked as not the slice's power.
+              40 mW goal.
+==== ======== ============================================================ ============================================================ ============================

@@ -284,3 +284,41 @@ specification, section BF16 zeros), where the base drains some zeros as ``0x8000
 The spares are named ``spare_<region>_<kind><index>`` and listed by region in the plan (section Release 1.4). The
 spare flops are part of the scan chains, so chain lengths change by up to one flop against release 1.3, and a chain's
 pattern must be generated from the netlist of the release that is placed.
+
+Release 1.5: gated SRAM clocks
+------------------------------
+
+Release 1.5 is a new all-layer base of the compact slice for the next tape-out, with each SRAM clock gated by its
+port's own enable, and with the function of release 1.4's metal revision in its RTL (every BF16 zero drains as
+``+0``). It is a drop-in for releases 1.3 and 1.4: the abstract is release 1.3's (outline, pins, pin shapes, supply
+pins and obstructions), checked on its GDS against 1.3's obstructions and pins and by comparing the two LEFs, so a
+core that placed 1.3 or 1.4 takes 1.5 unchanged. The ports, packets, latencies, budgets, reset and scan ports are
+those of release 1.4. The gating cannot be seen at the ports (interface specification, section SRAM clocks).
+
+==================  =====================================  ===================================================
+Views               Database                               Built by
+==================  =====================================  ===================================================
+Tape-out base       Vt recovery of the gated layout        ``make lp-eco-checks``, into ``build/lp/eco/views/``
+                    (``build/lp/eco``)
+==================  =====================================  ===================================================
+
+The set is the same as for release 1.1: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and standalone SDC per
+mode and corner. The spares are those of release 1.4, by the same plan, so a metal-only change of 1.4's kind can be
+made on 1.5 too. The scan chains hold the same registers as in release 1.4, and a chain's pattern must be generated
+from release 1.5's netlist.
+
+Power at TT on the sustained workload (sign-off, run r36):
+
+==============================  ============  ============  ==============================
+Figure                          Release 1.4   Release 1.5   64 slices, release 1.5
+==============================  ============  ============  ==============================
+Slice                           52.14 mW      31.11 mW      1.99 W (3.34 W in release 1.4)
+SRAMs (eight macros)            37.73 mW      16.37 mW      1.05 W
+Standard cells                  14.41 mW      14.75 mW      0.94 W
+==============================  ============  ============  ==============================
+
+The SRAM figures, and so the saving, rest on the SRAM's typical-only Liberty, which charges 1.345 pJ on every clock
+edge whether or not the port is enabled. A compiled SRAM saves part of its clock power inside the macro when it is not
+enabled, so on silicon the gain of release 1.5 would be smaller than these figures show, though the gated pins and the
+macro's own clock buffers still stop. The static drop is judged at 3 mW per SRAM in a configuration of its own
+(``acc_slice_compact_lp_ir``), since the workload's SRAM power is now below the specified figure.

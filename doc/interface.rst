@@ -244,6 +244,19 @@ Non-zero word times a zero or subnormal scale, other sign   ``0x3F800000`` times
 Releases 1.0 to 1.3 and release 1.4's base drain these as ``0x8000``, and release 1.4's metal revision as
 ``0x0000``. Nothing else differs between them at the ports.
 
+From release 1.5 the same rule is part of the RTL, so release 1.5 drains every BF16 zero as ``0x0000`` like release
+1.4's metal revision.
+
+SRAM clocks
+~~~~~~~~~~~
+
+From release 1.5 a macro's read clock runs only in a cycle in which its buffer reads, and its write clock only in a
+cycle in which a row is written back to it. While ``scan_en`` is high both run in every cycle. A macro that is not
+enabled keeps its contents and its read data, as it did when it was clocked in every cycle, and the read data is used
+only in the cycle after a read. So no port, packet, latency, result or reset behaviour changes, and nothing of the
+gating can be seen at the ports. It shows only in the power (about 31 mW at TT on the workload, against 52 mW in
+release 1.4) and inside the block.
+
 Hazards and ordering
 --------------------
 

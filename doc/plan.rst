@@ -565,3 +565,103 @@ else: no cell is added, removed, moved, resized or swapped, no filler is removed
 
 One lane was tried first (run r31). The masks from V4 up (and V0) are unchanged, and sign-off's ``[frozen]`` table
 names exactly those layers.
+
+Release 1.5: power recovery
+---------------------------
+
+The next chip gives each slice at most 40 mW at TT on the sustained workload. Release 1.4's base draws 52.14 mW there
+(run r30), and 37.73 mW of it is in the SRAMs. Nearly all of that is clock pin power: the SRAM's Liberty charges
+1.345 pJ on every edge of ``rclk`` and ``wclk`` whatever ``ren_in`` and ``wen_in`` are, and both pins of every macro
+sit on ``clk``. Release 1.5 gates each macro clock by its port's own enable, as a new all-layer base of the compact
+slice for the next tape-out, with release 1.4's metal revision function in the RTL. Releases 1.0 to 1.4 keep their
+RTL, scripts, databases and sign-off, and rebuild exactly (``released/layouts.txt`` now holds release 1.4's three
+DEFs and its LEF too).
+
+==================  ==============================  ==========================================================
+Database            Sign-off configuration          What it is
+==================  ==============================  ==========================================================
+Closed layout       ``acc_slice_compact_lp``        release 1.4's base sources and settings with the SRAM clock
+                                                    gates (``build/lp/flow``)
+Vt recovery, for    ``acc_slice_compact_lp_eco``    its Vt recovery by the 1.4 method (``build/lp/eco``)
+tape-out
+Same, judged at     ``acc_slice_compact_lp_ir``     the Vt recovery's files with 0.9 mW entered for each SRAM,
+3 mW per SRAM                                       so that the static drop is judged at the specified 3 mW
+==================  ==============================  ==========================================================
+
+The first two include the locked ``signoff/acc_slice_compact_lp.limits.toml``, which is the compact limits with a goal
+of ``power_mw`` at most 40. The third includes the compact limits.
+
+Why the change. These are the lines of release 1.4's sign-off power report (run r30, TT, workload) that call for it:
+
+====================================  ===========  ====================================================
+Group                                 mW           Note
+====================================  ===========  ====================================================
+Macros                                37.73        8 x 4.716: 4.580 internal, 0.129 leakage
+Sequential                            7.03
+Combinational                         4.91
+Clock tree                            2.48
+Total                                 52.14        45.44 internal, 5.65 switching, 1.05 leakage
+====================================  ===========  ====================================================
+
+Sign-off's activity shows every one of the sixteen macro clock pins at 1.70e9 transitions a second, one rise and one
+fall in every cycle, which is 2 x 1.345 pJ x 850 MHz = 2.29 mW a pin and 36.6 mW for the sixteen. The macros read or
+write in fewer than half of the cycles.
+
+Change. ``eco/sram_clock_gate.patch`` is applied by make after ``eco/int8_range.patch`` and ``eco/bf16_zero.patch``
+to a copy in ``build/lp/src``. Each ``acc_sram`` gets two clock gates, ``u_read_gate`` on ``rclk`` enabled by the
+buffer's read enable and ``u_write_gate`` on ``wclk`` enabled by its write enable, with ``scan_en`` on the test enable
+as for every other gate. These are the enables that the macro pins already see, so the macros read and write in the
+same cycles, and a macro that is not enabled keeps its contents and its read data. The gates are
+``ICGx8DC_ASAP7_75t_L`` in a wrapper of their own (``acc_macro_clock_gate``), chosen from the Liberty by delay and
+slew into 26 fF:
+
+================  ================  ================  ================  ================
+Cell              Delay at TT (ps)  Slew at TT (ps)   Delay at SS (ps)  Slew at SS (ps)
+================  ================  ================  ================  ================
+ICGx1 (released)  98                195               149               302
+ICGx4             42                53                60                81
+ICGx5p33DC        30                39                44                61
+ICGx8DC           26                28                37                42
+================  ================  ================  ================  ================
+
+(input slew 40 ps). The x8 cell keeps the macro pin well inside sign-off's 60 ps clock-pin slew at TT, and its delay
+is small against the lead that covers the macros' 50 ps input hold.
+
+Estimate. The workload is six back-to-back two-pass tiles of 128 rows, three on each buffer. While a buffer takes a
+tile its four write clocks run in all 256 cycles and its four read clocks in the 128 cycles of the second pass, since
+the first pass overwrites. While it drains, its read clocks run in every second cycle, 128 times, and its write clocks
+not at all. Each macro pin is then clocked in 3 x 256 = 768 cycles of the 1,844 cycles that sign-off's power window
+holds, 0.416 of them, which is 6.66 of the sixteen pins on average. The macro clock power falls from 36.6 to
+6.66 x 2.29 = 15.3 mW, the macros to about 16.3 mW with their 1.03 mW of leakage, and the workload to about 31 mW with
+the sixteen gates. The gating check counts exactly 768 enabled cycles and 768 pulses on each pin in the workload run.
+The figure rests on the SRAM's typical-only Liberty, so it is an estimate. A compiled SRAM saves part of its clock
+power inside the macro when it is not enabled, so on silicon the gain would be smaller than the model shows.
+
+Clock plan (design review K1). The released hooks take only macro pins that sit on ``clk`` off the tree, and with the
+gates inside the wrapper no macro pin does, so the tree builder would balance the gates like registers and each macro
+pin would land a gate delay after the register mean. ``flow/lp/pre_cts.tcl`` takes the sixteen gates' clock pins off
+``clk`` before the tree is built. After it, ``flow/lp/macro_clock.tcl`` places each gate beside its macro's clock pin
+and hangs it on the ungated tree net, within 20 um, that puts the macro pin about 50 ps before the mean register
+arrival on the placement estimate, keeping the best of five rounds. The enable then has the period less that lead
+and the gate's setup, about 1 ns. Hold on the enables is easy, because their registers are clocked later than the
+gates. The gates are ``dont_touch``, and the Vt recovery keeps them, like every clock gate, at LVT.
+
+Power grid (design review K2). The grid of release 1.3 is kept. Sign-off judges the static drop at the workload's
+power, and with gating each macro draws about 2.05 mW on the workload, so the two main configurations judge the drop
+below the specified 3 mW per SRAM. Entering the missing power there would add it to ``power_mw`` as well (DR9), so the
+third configuration, ``acc_slice_compact_lp_ir``, enters 0.9 mW for each SRAM on the Vt-recovered layout. Its
+``power_mw`` includes the entered 7.2 mW and is not the slice's power.
+
+Layout. The build uses release 1.4's base sources and settings (``flow/lp/config.mk`` includes the spare settings):
+the compact floorplan, pins, grid, spare plan, keep-outs in release 1.3's edge band, and the Vt recovery with the spares
+kept at LVT. Every target of release 1.3 holds, and the abstract must equal release 1.3's by the 1.2 method. The Vt
+recovery also keeps the scan enable tree at its Vt (``ECO_KEEP_SCAN_ENABLE``): functional mode holds ``scan_en``, so
+the swap sees neither slack nor slew there, and the first recovery (run r34) left 85 scan enable pins at 368 ps of
+slew against the 320 ps limit.
+
+Checks. The equivalence check proves the placed netlist equal to the thrice-patched RTL. The locked testbench runs on
+that RTL and on the netlists (sign-off's bench and gate simulation), and ``bf16_zero`` on the RTL and both netlists
+(``make lp-function``). The gating check (``make lp-gating-check``, ``tests/README.rst``) holds every SRAM clock pin
+and every register-bank gate to pulse only in a cycle whose enable is set, or with ``scan_en`` high, and is seen to
+fail on a read gate tied on and on the two mutants that sign-off's bench leaves alive. The own checks of 1.4 (scan
+shift, four-state reset, floorplan, Vt, clock slew, spares) run on both layouts.

@@ -1,6 +1,41 @@
 Accumulator memory slice: releases
 ==================================
 
+Release 1.5
+-----------
+
+Release 1.5 gates each SRAM clock pin by its port's own enable, to bring the slice under the next chip's budget of
+40 mW at TT on the sustained workload. It is a new all-layer base of the compact slice for the next tape-out, built
+from release 1.4's base sources and settings, with release 1.4's metal revision function (every BF16 zero drains as
+``+0``) in its RTL. It is a drop-in for releases 1.3 and 1.4: same outline, pins, abstract, budgets and scan ports.
+Nothing of the gating can be seen at the ports (interface specification, section SRAM clocks). Releases 1.0 to 1.4
+rebuild unchanged, which ``make signoff`` checks against ``released/layouts.txt``, now with release 1.4's three DEFs
+and its LEF in it.
+
+==============================  ==========================================================================
+Item                            Where
+==============================  ==========================================================================
+RTL change                      ``eco/sram_clock_gate.patch``, applied after ``eco/int8_range.patch`` and
+                                ``eco/bf16_zero.patch`` to a copy in ``build/lp/src``
+Layout settings and hooks       ``flow/lp/`` (the SRAM clock gates set aside before the tree and hung
+                                beside their macros after it), on top of release 1.4's spare settings
+Build                           ``make lp-route`` (closed layout) and ``make lp-eco`` (Vt recovery, the
+                                tape-out base) into ``build/lp``, targets in ``lp/lp.mk``
+Hand-off views                  ``make lp-eco-checks`` into ``build/lp/eco/views``
+Gating check                    ``make lp-gating-check`` and ``test-lp-gating-check`` (``lp/gating.mk``,
+                                benches in ``tests/gating``)
+Sign-off configurations         ``signoff/acc_slice_compact_lp.toml``, ``_lp_eco.toml`` and ``_lp_ir.toml``,
+                                with ``design_lp.json`` and ``signoff/acc_slice_compact_lp.limits.toml``
+==============================  ==========================================================================
+
+Power at TT on the workload falls from 52.14 mW (release 1.4's base, run r30) to 31.11 mW on the Vt recovery, and
+the SRAMs from 37.73 to 16.37 mW (run r36). The closed layout meets +25.3 ps of setup at SS and +5.7 ps of hold at FF
+at sign-off, and the Vt recovery +12.4 and +5.6 ps, with the static drop judged at 3 mW per SRAM in
+``acc_slice_compact_lp_ir``. The gating check holds every SRAM clock pin and every register-bank clock gate to pulse
+only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
+
+Open in release 1.5: see the README's status section, which names the run that closed each figure.
+
 Release 1.4
 -----------
 

@@ -72,12 +72,17 @@ lp-closed-checks: $(LP_SOURCE)/applied $(SPARE_KEEPOUT)
 	+$(LP_MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(LP_CLOSED_DEF) test-floorplan-check test-clock-check
 	$(CHECK_SPARES) --def $(LP_CLOSED_DEF)
 
-# Own checks on the base (RVT at least 35%), the spare check, its views and the abstract against release 1.3's
+# Own checks on the base (RVT at least 35%), the spare check, its views and the abstract against release 1.3's.
+# The views check misses on the slow model's minimum period (signoff/pending), so every check runs on and the
+# target fails at the end.
 lp-eco-checks: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
-	+$(LP_MAKE) route-views
-	+$(LP_MAKE) eco-checks
-	$(CHECK_SPARES) --def $(LP_BASE_DEF)
-	$(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_3_LEF) --candidate $(LP_DIR)/eco/views/acc_slice.lef
+	+$(LP_MAKE) route-views eco
+	+status=0; \
+	$(LP_MAKE) -k eco-checks || status=1; \
+	$(CHECK_SPARES) --def $(LP_BASE_DEF) || status=1; \
+	$(PYTHON) scripts/compare_lef.py --reference $(RELEASE_1_3_LEF) --candidate $(LP_DIR)/eco/views/acc_slice.lef \
+	  || status=1; \
+	exit $$status
 
 # The placed netlist against the thrice-patched RTL
 lp-equivalence: $(LP_SOURCE)/applied
