@@ -225,7 +225,7 @@ SIGNOFF_LP_ECO_OUT := $(BUILD)/signoff/acc_slice_compact_lp_eco
 SIGNOFF_LP_IR_OUT := $(BUILD)/signoff/acc_slice_compact_lp_ir
 SIGNOFF_JOBS := 7
 
-signoff: route-views eco eco-int8 g950-eco compact-eco spare-metal lp-eco
+signoff: route-views eco eco-int8 g950-eco compact-eco spare-metal lp-eco $(GATE_MODELS)
 	@mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \

@@ -73,7 +73,7 @@ lp-closed-checks: $(LP_SOURCE)/applied $(SPARE_KEEPOUT)
 	$(CHECK_SPARES) --def $(LP_CLOSED_DEF)
 
 # Own checks on the base (RVT at least 35%), the spare check, its views and the abstract against release 1.3's.
-# The views check misses on the slow model's minimum period (signoff/pending), so every check runs on and the
+# The views check misses on the slow model's minimum period (tb/pending), so every check runs on and the
 # target fails at the end.
 lp-eco-checks: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
 	+$(LP_MAKE) route-views eco
@@ -116,6 +116,32 @@ signoff-function-lp: $(LP_SOURCE)/applied
 # CI: the flow through placement with its checks, the gating check on the RTL with its bad cases, and the function
 # sign-off
 ci-lp: lp-ci-flow lp-gating-check-rtl test-lp-gating-check signoff-function-lp
+
+# SRAM clock pins against the register mean, with the slack of the SRAM paths, on both release 1.5 layouts and on
+# release 1.4's base, one corner a session. Reports only: the run records compare them.
+LP_PIN_DIR := $(LP_DIR)/macro_pins
+LP_PIN_LAYOUTS := closed=$(LP_DIR)/flow eco=$(LP_DIR)/eco release_1_4=$(SPARE_DIR)/eco
+LP_PIN_CORNERS := slow typical fast
+LP_PIN_LIBS_slow = $(SLOW_LIBS)
+LP_PIN_LIBS_typical = $(TYPICAL_LIBS)
+LP_PIN_LIBS_fast = $(FAST_LIBS)
+LP_PIN_REPORTS := $(foreach layout,$(LP_PIN_LAYOUTS),$(foreach corner,$(LP_PIN_CORNERS),\
+	$(LP_PIN_DIR)/$(firstword $(subst =, ,$(layout)))_$(corner).rpt))
+
+define lp_pin_rule
+$(LP_PIN_DIR)/$(1)_$(3).rpt: $(2)/final.def $(2)/final.spef scripts/macro_pins.tcl $$(SDC_FUNC)
+	@mkdir -p $$(@D)
+	DEF=$(2)/final.def SPEF=$(2)/final.spef LIBS="$$(LP_PIN_LIBS_$(3))" LEFS="$$(LEFS)" SDC=$$(SDC_FUNC) CORNER=$(3) \
+	  $$(OPENROAD) -threads 2 -exit -no_init scripts/macro_pins.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	sed -n '/^corner /,$$$$p' $$@.log > $$@
+	@test "$$$$(grep -c 'macro' $$@)" = 17 || { echo "macro pins: $$@ lacks a pin line"; exit 1; }
+endef
+$(foreach layout,$(LP_PIN_LAYOUTS),$(foreach corner,$(LP_PIN_CORNERS),$(eval $(call lp_pin_rule,$(firstword \
+	$(subst =, ,$(layout))),$(lastword $(subst =, ,$(layout))),$(corner)))))
+
+.PHONY: lp-macro-pins
+lp-macro-pins: $(LP_PIN_REPORTS)
+	@for report in $^; do echo "== $$report"; cat $$report; done
 
 # Pictures for the run records
 .PHONY: lp-pictures

@@ -56,10 +56,11 @@ proc worst_from {pins kind} {
   return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
-puts "macro clock arrival_ps lead_ps read_address_setup read_address_hold write_setup write_hold read_data_setup read_data_hold"
+puts "macro clock arrival_ps lead_ps slew_ps read_address_setup read_address_hold write_setup write_hold read_data_setup read_data_hold"
 foreach macro [lsort [dict keys $macros]] {
   foreach clock_pin {rclk wclk} {
     set arrival [get_property [get_pins $macro/$clock_pin] arrival_max_rise]
+    set slew [get_property [get_pins $macro/$clock_pin] slew_max]
     if {$clock_pin eq "rclk"} {
       set inputs [get_pins "$macro/raddr_in* $macro/ren_in"]
       set outputs [get_pins $macro/rdata_out*]
@@ -68,6 +69,6 @@ foreach macro [lsort [dict keys $macros]] {
       set inputs [get_pins "$macro/waddr_in* $macro/wdata_in* $macro/wen_in"]
       set figures [list - - [worst $inputs max] [worst $inputs min] - -]
     }
-    puts [format "%s %s %.1f %.1f %s" $macro $clock_pin $arrival [expr {$mean - $arrival}] [join $figures " "]]
+    puts [format "%s %s %.1f %.1f %.1f %s" $macro $clock_pin $arrival [expr {$mean - $arrival}] $slew [join $figures " "]]
   }
 }
