@@ -9,7 +9,10 @@ recovery ECO. Rows r21 and r22 route the grade again inside release 1.1's edge o
 Vt-recovered, and share one record. Rows r24 to r26 are the compact outline (release 1.3): its first layout, placed
 at +75.5 ps and routed, then the closed layout with its port registers clocked earlier and its Vt recovery, which
 share one record, and r27 holds release 1.3's runs. Their areas are placed without taps in a 9,780 um2 core, against
-12,093 um2 before. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
+12,093 um2 before. Rows r34 to r36 are release 1.5, the gated SRAM clocks: the first closed layout with its Vt
+recovery, which sign-off failed on scan enable slew until the recovery kept that tree (the row gives the second
+recovery), a trial with the SRAM pins aimed 20 ps later whose recovery stopped short (the row gives its closed layout
+after routing), and the released layout with its Vt recovery. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
 placed), the closed base and the base, which share one record, the one-lane trial of the metal-only ECO and the
 metal revision, and r33 holds release 1.4's runs. Their figures are sign-off's, except r28 (placed) and r31 (the
 flow's own timing, not signed off).
@@ -46,4 +49,7 @@ r30  cbd9061         ECO        +13.1      0          +8.8       0         0    
 r31  faf0cea         ECO        +10.0      0          +8.5       0         0        5,168        r31_metal_trial.rst
 r32  5177c37         ECO        +13.1      0          +8.8       0         0        5,168        r32_metal_revision.rst
 r33  a5b3d92         release    +13.1      0          +8.8       0         0        5,168        r33_release_1_4.rst
+r34  7298309         ECO        +12.4      0          +5.6       2         0        5,214        r34_lp_first.rst
+r35  f3242d0         ECO        +9.5       0          +6.0       2         not run  5,238        r35_lp_lead.rst
+r36  ac831ac         ECO        +12.4      0          +5.6       2         0        5,214        r36_lp_closed.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
