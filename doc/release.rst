@@ -34,7 +34,26 @@ at sign-off, and the Vt recovery +12.4 and +5.6 ps, with the static drop judged 
 ``acc_slice_compact_lp_ir``. The gating check holds every SRAM clock pin and every register-bank clock gate to pulse
 only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
-Open in release 1.5: see the README's status section, which names the run that closed each figure.
+``signoff run --release`` gave ``SIGNOFF PASS`` on the closed layout (run r36); the Vt recovery and the IR
+configuration are run likewise in run r37.
+
+Open in release 1.5: ``tb/pending`` holds three rows.
+
+- The slow Liberty view gives a minimum period of 1171.9 ps against 1166.0 ps from the routed block, 0.9 ps beyond
+  the views check's tolerance of 5 ps. The view is pessimistic and below the period, and the cause, inside the model
+  writer, is not found (run r36).
+- Three SRAM path classes keep less than in release 1.4 after the Vt recovery: read address and enable setup at SS
+  (117.3 against 145.5 ps), write hold at FF (15.7 against 19.2 ps) and read data hold at FF (146.3 against
+  159.0 ps). The pins lead the register mean by about 30 ps more than in 1.4, and each read enable also drives its
+  buffer's read gates. A later aim (run r35) left one pin at the mean and the recovery short of its floor.
+- Sign-off's mutant that holds one register-bank gate's test enable high survives the locked testbench, since it
+  changes only power. The gating check kills it, and kills the unreset valid bit too, though only as an unknown in its
+  four-state reset run.
+
+Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of
+its clock power inside the macro, so the gain on silicon would be smaller. The gating check never raises ``scan_en``
+and runs without delays. The Vt recovery keeps the scan enable tree at LVT in release 1.5 only, so the released
+recoveries are unchanged. As in release 1.4, DRC is sampled.
 
 Release 1.4
 -----------
