@@ -34,8 +34,9 @@ at sign-off, and the Vt recovery +12.4 and +5.6 ps, with the static drop judged 
 ``acc_slice_compact_lp_ir``. The gating check holds every SRAM clock pin and every register-bank clock gate to pulse
 only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
-``signoff run --release`` gave ``SIGNOFF PASS`` on the closed layout (run r36); the Vt recovery and the IR
-configuration are run likewise in run r37.
+``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations, and ``make signoff`` from a clean checkout
+rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.4
+and the released-layout reference check. It exited 2 on the one listed miss of release 1.5's views check (run r37).
 
 Open in release 1.5: ``tb/pending`` holds three rows.
 

@@ -98,8 +98,15 @@ input and the target failed; `baa60e4` mended it. Release 1.4 (run r33, `runs/r3
 `SIGNOFF PASS acc_slice_compact_spare_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_metal: 30 passed`), and
 `make signoff` in a fresh clone of commit `a5b3d92` rebuilt all ten layouts byte for byte and their views in 153
 minutes, gave all ten `SIGNOFF PASS` lines, passed every own check (the spare check and the metal revision's function
-checks included) and found releases 1.0 to 1.3 equal to their committed reference. `doc/release.rst` says what 1.0 to
-1.4 contain.
+checks included) and found releases 1.0 to 1.3 equal to their committed reference. Release 1.5 (run r37,
+`runs/r37_release_1_5.rst`): `signoff run --release` passed on all three new configurations
+(`SIGNOFF PASS acc_slice_compact_lp: 29 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed`,
+`SIGNOFF PASS acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of commit `7212c23` rebuilt
+all twelve layouts byte for byte and their views in 162 minutes, gave all thirteen `SIGNOFF PASS` lines, passed every
+own check of releases 1.0 to 1.4 and found releases 1.0 to 1.4 equal to their committed reference. It exited 2 on the
+views check's minimum period of release 1.5, the miss listed in `tb/pending`; the checks that this skipped ran in the
+same build afterwards and passed, and commit `d9d8f3a` no longer skips them. `doc/release.rst` says what 1.0 to 1.5
+contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
