@@ -14,6 +14,10 @@ ECO_SWAP_REGISTERS := 1
 ECO_SLEW_LIMIT := 300
 # Cells whose names match this expression keep their Vt (spare cells, which no path times)
 ECO_KEEP_NAMES ?=
+# Constraints that only the swaps read, on top of the functional ones
+ECO_EXTRA_SDC ?=
+# Pins whose fanout keeps its Vt
+ECO_KEEP_FANOUT_PINS ?=
 
 .PHONY: eco eco-timing
 
@@ -25,11 +29,12 @@ eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/fi
 # chosen again when the rules change
 ECO_SETTINGS_FILE ?=
 
-$(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $(ECO_SETTINGS_FILE)
+$(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $(ECO_SETTINGS_FILE) $(ECO_EXTRA_SDC)
 	@mkdir -p $(@D)
 	LIBS="$(SLOW_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_FUNC) SWAPS=$@.part \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WNS_LOSS=$(ECO_WNS_LOSS) ECO_SWAP_REGISTERS=$(ECO_SWAP_REGISTERS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
-	  ECO_KEEP_NAMES='$(ECO_KEEP_NAMES)' $(ECO_SESSION) eco/vt_swap.tcl > $(ECO_DIR)/swap.log 2>&1 || (tail -30 $(ECO_DIR)/swap.log; exit 1)
+	  ECO_KEEP_NAMES='$(ECO_KEEP_NAMES)' ECO_EXTRA_SDC='$(ECO_EXTRA_SDC)' \
+	  ECO_KEEP_FANOUT_PINS='$(ECO_KEEP_FANOUT_PINS)' $(ECO_SESSION) eco/vt_swap.tcl > $(ECO_DIR)/swap.log 2>&1 || (tail -30 $(ECO_DIR)/swap.log; exit 1)
 	mv $@.part $@
 	grep -E "^(Clock network|Candidates|Swapped|Setup)" $(ECO_DIR)/swap.log
 

@@ -14,6 +14,11 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Guard bands of a build's own, where ECO_EXTRA_SDC names them (release 1.5's SRAM pins). Only the swaps see them.
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set margin $::env(ECO_SETUP_MARGIN)
@@ -104,6 +109,16 @@ proc cell_slew {pins} {
 }
 
 set keep_names [expr {[info exists ::env(ECO_KEEP_NAMES)] ? $::env(ECO_KEEP_NAMES) : ""}]
+
+# Where ECO_KEEP_FANOUT_PINS names pins (release 1.5's SRAM read data), the cells behind them up to and with the
+# registers they reach keep their Vt, so that those paths keep the closed layout's setup slack.
+set keep_fanout {}
+if {[info exists ::env(ECO_KEEP_FANOUT_PINS)] && $::env(ECO_KEEP_FANOUT_PINS) ne ""} {
+  foreach cell [get_fanout -from [get_pins $::env(ECO_KEEP_FANOUT_PINS)] -only_cells] {
+    dict set keep_fanout [get_full_name $cell] 1
+  }
+  puts "Fanout of $::env(ECO_KEEP_FANOUT_PINS): [dict size $keep_fanout] cells kept"
+}
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -114,6 +129,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$keep_names ne "" && [regexp -- $keep_names [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $keep_fanout [$inst getName]]} {
     continue
   }
   if {!$::env(ECO_SWAP_REGISTERS) && [get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
