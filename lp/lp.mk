@@ -9,22 +9,29 @@ LP_SETTINGS := flow/lp/config.mk
 LP_RTL_FILES = $(sort $(RTL_FILES) rtl/acc_macro_clock_gate.sv)
 LP_RTL = $(addprefix $(LP_SOURCE)/,$(LP_RTL_FILES))
 LP_ICG_MODEL := tests/xcheck/icg_model.sv tests/xcheck/icg_strong_model.sv
+LP_MARGINS_SDC := flow/lp/sram_margins.sdc
+LP_TIMING_SDC := flow/lp/timing.sdc $(LP_MARGINS_SDC)
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL)" XCHECK_RTL="$(LP_RTL)" \
 	ICG_MODEL="$(LP_ICG_MODEL)" FLOW_CONFIG=$(LP_SETTINGS) \
 	FLOW_CONFIG_FILES="flow/config.mk $(COMPACT_SETTINGS) $(SPARE_SETTINGS) $(LP_SETTINGS)" \
 	PLACE_SCRIPTS="$(PLACE_SCRIPTS) flow/spare/post_global_place.tcl flow/spare/spares.tcl $(SPARE_PLAN)" \
 	CTS_SCRIPTS="$(CTS_SCRIPTS) flow/compact/post_cts.tcl flow/compact/port_clock.tcl flow/g950/shift_hold.tcl \
-	  flow/spare/scan_order.tcl flow/lp/pre_cts.tcl flow/lp/post_cts.tcl flow/lp/macro_clock.tcl" \
+	  flow/spare/scan_order.tcl flow/lp/pre_cts.tcl flow/lp/post_cts.tcl flow/lp/macro_clock.tcl $(LP_TIMING_SDC)" \
 	ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/g950/pre_global_route.tcl flow/g950/post_global_route.tcl \
-	  flow/g950/shift_hold.tcl flow/g950/post_detail_route.tcl $(SPARE_KEEPOUT)" EDGE_KEEPOUT=$(CURDIR)/$(SPARE_KEEPOUT) \
+	  flow/g950/shift_hold.tcl flow/g950/post_detail_route.tcl $(SPARE_KEEPOUT) $(LP_TIMING_SDC)" \
+	EDGE_KEEPOUT=$(CURDIR)/$(SPARE_KEEPOUT) \
 	FLOW_CHECK_MODES="func shift" SIGNOFF_CONFIG=signoff/acc_slice_compact_lp.toml \
 	FLOORPLAN_SETTINGS=$(LP_SETTINGS) FLOORPLAN_TARGET=$(COMPACT_UTILIZATION) \
 	ECO_WNS_LOSS=$(COMPACT_ECO_WNS_LOSS) ECO_SETTINGS_FILE=$(LP_DIR)/eco_settings.txt ECO_KEEP_NAMES='^spare_' \
-	ECO_KEEP_SCAN_ENABLE=1 FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
+	ECO_KEEP_SCAN_ENABLE=1 ECO_EXTRA_SDC=$(LP_MARGINS_SDC) ECO_KEEP_FANOUT_PINS='$(LP_READ_DATA_PINS)' \
+	FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
 
-# Vt recovery rules, those of release 1.4, with the scan enable tree kept at its Vt too
-LP_ECO_SETTINGS := $(SPARE_ECO_SETTINGS) ECO_KEEP_SCAN_ENABLE=1
+# Vt recovery rules, those of release 1.4, with the scan enable tree and the SRAM read data paths kept at their Vt
+# and the SRAM pins' guard bands
+LP_READ_DATA_PINS := u_sram_*.u_macro/rdata_out*
+LP_ECO_SETTINGS := $(SPARE_ECO_SETTINGS) ECO_KEEP_SCAN_ENABLE=1 ECO_EXTRA_SDC=$(LP_MARGINS_SDC) \
+	ECO_KEEP_FANOUT_PINS=$(LP_READ_DATA_PINS)
 $(LP_DIR)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(LP_ECO_SETTINGS)" > $@.new
