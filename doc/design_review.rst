@@ -217,12 +217,14 @@ Id   Severity Failing case                                                 Fix  
 K1   serious  The register banks' ICGx1 driving a 25 fF macro clock pin    The macro gates are ICGx8DC (26 ps of delay and 28 ps of     Sign-off clocks, hold at FF
               gives about 300 ps of slew and 140 ps of delay at SS, about  slew into 26 fF at TT) in a wrapper of their own. A clock    and setup at SS on both
               195 ps of slew at TT against sign-off's 60 ps clock-pin      hook of the release 1.5 build takes their clock pins off clk release 1.5 layouts; the
-              limit, and the delay uses up the lead that covers the        before the tree and hangs each on the tree net that gives    arrival of each macro pin
-              macros' input hold. The released hooks take off the tree     its macro pin the lead of about 50 ps, with the gate beside  against the register mean
-              only macro pins that sit on clk, so the tree builder would   its macro's pin. No own check of clock-pin slew is added,    (runs r34 and r36)
-              balance the gates like registers, each macro pin would land  because sign-off's clock check holds the slew at every clock
-              a gate delay after the mean, and hold at FF would fail on    pin.
-              about 350 macro input nets.
+              limit, and the delay uses up the lead that covers the        before the tree and hangs each, straight or through a delay  arrival of each macro pin
+              macros' input hold. The released hooks take off the tree     cell, on the tree net that gives its macro pin release 1.4's against the register mean
+              only macro pins that sit on clk, so the tree builder would   lead (23 to 35 ps at SS routed), with the gate beside its    and the SRAM path margins
+              balance the gates like registers, each macro pin would land  macro's pin. A root buffer keeps clk on one cell. Guard      (make lp-macro-pins, runs
+              a gate delay after the mean, and hold at FF would fail on    bands in the flow and the Vt recovery hold release 1.4's     r34, r36 and r38)
+              about 350 macro input nets.                                  SRAM path margins. No own check of clock-pin slew is added,
+                                                                           because sign-off's clock check holds the slew at every clock
+                                                                           pin.
 K2   serious  Sign-off judges the static drop at the workload's power.     A third configuration, acc_slice_compact_lp_ir, signs off    Sign-off ir on
               With gating each macro draws about 2.1 mW, so the drop would the Vt-recovered layout with the compact limits and 0.9 mW   acc_slice_compact_lp_ir (run
               be judged at 70% of the specified 3 mW per SRAM. Entering    entered for each SRAM, so its drop is judged at about 3 mW   r36)

@@ -307,13 +307,16 @@ mode and corner. The spares are those of release 1.4, by the same plan, so a met
 made on 1.5 too. The scan chains hold the same registers as in release 1.4, and a chain's pattern must be generated
 from release 1.5's netlist.
 
-Power at TT on the sustained workload (sign-off, run r36):
+Inside, ``clk`` drives one root buffer, as in release 1.4, so the block's timing does not depend on the slew that the
+core brings to ``clk`` beyond that buffer's own delay.
+
+Power at TT on the sustained workload (sign-off, run r38):
 
 ==============================  ============  ============  ==============================
 Figure                          Release 1.4   Release 1.5   64 slices, release 1.5
 ==============================  ============  ============  ==============================
 Slice                           52.14 mW      31.11 mW      1.99 W (3.34 W in release 1.4)
-SRAMs (eight macros)            37.73 mW      16.37 mW      1.05 W
+SRAMs (eight macros)            37.73 mW      16.36 mW      1.05 W
 Standard cells                  14.41 mW      14.75 mW      0.94 W
 ==============================  ============  ============  ==============================
 

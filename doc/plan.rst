@@ -640,11 +640,37 @@ power inside the macro when it is not enabled, so on silicon the gain would be s
 Clock plan (design review K1). The released hooks take only macro pins that sit on ``clk`` off the tree, and with the
 gates inside the wrapper no macro pin does, so the tree builder would balance the gates like registers and each macro
 pin would land a gate delay after the register mean. ``flow/lp/pre_cts.tcl`` takes the sixteen gates' clock pins off
-``clk`` before the tree is built. After it, ``flow/lp/macro_clock.tcl`` places each gate beside its macro's clock pin
-and hangs it on the ungated tree net, within 20 um, that puts the macro pin about 50 ps before the mean register
-arrival on the placement estimate, keeping the best of five rounds. The enable then has the period less that lead
-and the gate's setup, about 1 ns. Hold on the enables is easy, because their registers are clocked later than the
-gates. The gates are ``dont_touch``, and the Vt recovery keeps them, like every clock gate, at LVT.
+``clk`` before the tree is built. After it, ``flow/lp/post_cts.tcl`` puts one root buffer on ``clk`` where the tree
+builder has left the port driving more than one cell. With two top buffers on the port, launch and capture part at
+the port, and the block's timing then depends on the slew that the chip brings to ``clk`` (run r38).
+``flow/lp/macro_clock.tcl`` places each gate beside its macro's clock pin with a delay cell of its own beside it. It
+then feeds the gate, straight or through that cell, from the ungated tree net within 20 um that puts the macro pin
+nearest 28 ps before the mean register arrival on the placement estimate. The eight best predicted choices of each
+gate are all tried and timed. Routed, the pins lead the mean by 23 to 35 ps at SS, as release 1.4's did (24 to
+35 ps). The enable then has the period less that lead and the gate's setup, about 1 ns. Hold on the enables is easy,
+because their registers are clocked later than the gates. The gates and their delay cells are ``dont_touch``, and the
+Vt recovery keeps them, like every clock cell, at LVT.
+
+SRAM path margins. Each of the six SRAM path classes (read address and enable, write, and read data, each for setup
+at SS and hold at FF) must keep release 1.4's worst margin. The lead sets the balance between them, and the repairs
+and the Vt recovery decide the rest. Without help the recovery alone took the read address setup from 269 to 117 ps
+(run r36). ``flow/lp/sram_margins.sdc`` therefore gives the layout steps from the clock tree on, and the recovery's
+swaps, a guard band on each class that holds release 1.4's margin plus 1 to 5 ps:
+
+=============================  =============  ===================  ============================================
+Paths                          Release 1.4    Guard                How
+=============================  =============  ===================  ============================================
+Read address and enable        145.5 / 57.4   150 / 60             uncertainty at ``rclk``, 185 / 66 ps
+Write address and data         566.6 / 19.2   570 / 22             uncertainty at ``wclk``, 605 / 28 ps
+Read data                      788.7 / 159.0  790 / 162            ``set_max_delay 386`` and ``set_min_delay
+                                                                   160`` from ``rclk``
+=============================  =============  ===================  ============================================
+
+(setup at SS / hold at FF in ps; hold guards include the flow's 2 ps hold margin). The exceptions on the read data
+only tighten the period's checks, and both still count the clock latency, uncertainty and library checks. Sign-off,
+the views and the reports time ``constraints/func.sdc`` alone, and ``make lp-macro-pins`` reports each class against
+release 1.4. The recovery also keeps the read data paths, from ``rdata_out`` up to and including the registers, at
+their Vt, which keeps their setup where the layout left it.
 
 Power grid (design review K2). The grid of release 1.3 is kept. Sign-off judges the static drop at the workload's
 power, and with gating each macro draws about 2.05 mW on the workload, so the two main configurations judge the drop

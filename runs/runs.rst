@@ -12,7 +12,9 @@ share one record, and r27 holds release 1.3's runs. Their areas are placed witho
 12,093 um2 before. Rows r34 to r36 are release 1.5, the gated SRAM clocks: the first closed layout with its Vt
 recovery, which sign-off failed on scan enable slew until the recovery kept that tree (the row gives the second
 recovery), a trial with the SRAM pins aimed 20 ps later whose recovery stopped short (the row gives its closed layout
-after routing), and the released layout with its Vt recovery, and r37 holds release 1.5's runs. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
+after routing), and the released layout with its Vt recovery, and r37 holds release 1.5's runs. Row r38 is release
+1.5 with a root clock buffer, finer SRAM pin aims and guard bands that keep release 1.4's SRAM path margins (its Vt
+recovery; the closed layout meets +24.2 ps), and r39 holds its clean run. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
 placed), the closed base and the base, which share one record, the one-lane trial of the metal-only ECO and the
 metal revision, and r33 holds release 1.4's runs. Their figures are sign-off's, except r28 (placed) and r31 (the
 flow's own timing, not signed off).
@@ -53,4 +55,5 @@ r34  7298309         ECO        +12.4      0          +5.6       2         0    
 r35  f3242d0         ECO        +9.5       0          +6.0       2         not run  5,238        r35_lp_lead.rst
 r36  ac831ac         ECO        +12.4      0          +5.6       2         0        5,214        r36_lp_closed.rst
 r37  7212c23         release    +12.4      0          +5.6       2         0        5,214        r37_release_1_5.rst
+r38  217af57         ECO        +11.8      0          +7.4       2         0        5,238        r38_lp_margins.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================
