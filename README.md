@@ -34,8 +34,8 @@ recovery ECO (run r13, `runs/r13_vt_recovery.rst`), from commit `73b01a9` for re
 Vt-recovered as release 1.2 (run r22, both in `runs/r21_g950_footprint.rst`), and from commit `fe78060` for the
 compact outline, closed (run r25) and Vt-recovered as release 1.3 (run r26, both in `runs/r25_compact_closed.rst`),
 from commit `cbd9061` for release 1.4's closed base (run r29) and base (run r30, both in `runs/r29_spare_closed.rst`),
-from commit `5177c37` for its metal revision (run r32, `runs/r32_metal_revision.rst`), and from commit `ac831ac` for
-release 1.5's closed layout and Vt recovery (run r36, `runs/r36_lp_closed.rst`).
+from commit `5177c37` for its metal revision (run r32, `runs/r32_metal_revision.rst`), and from commit `217af57` for
+release 1.5's closed layout and Vt recovery (run r38, `runs/r38_lp_margins.rst`).
 Sign-off gave `SIGNOFF PASS acc_slice: 28 passed`, `SIGNOFF PASS acc_slice_eco: 29 passed`,
 `SIGNOFF PASS acc_slice_eco_int8: 29 passed`, `SIGNOFF PASS acc_slice_950: 28 passed`,
 `SIGNOFF PASS acc_slice_950_eco: 29 passed`, `SIGNOFF PASS acc_slice_compact: 28 passed`,
@@ -43,9 +43,8 @@ Sign-off gave `SIGNOFF PASS acc_slice: 28 passed`, `SIGNOFF PASS acc_slice_eco: 
 `SIGNOFF PASS acc_slice_compact_spare_eco: 29 passed`, `SIGNOFF PASS acc_slice_compact_metal: 29 passed`,
 `SIGNOFF PASS acc_slice_compact_lp: 28 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 29 passed` and
 `SIGNOFF PASS acc_slice_compact_lp_ir: 28 passed` (the runs that wrote their rows of `runs/signoff.csv`). The
-project's own checks passed on the ten layouts of releases 1.0 to 1.4 and on release 1.5's closed layout. On release
-1.5's Vt recovery they all pass but one item of the views check, the slow model's minimum period, which stands in
-`tb/pending` with the SRAM path margins that release 1.5 does not keep against 1.4. The 950 MHz grade's abstract equals
+project's own checks passed on the ten layouts of releases 1.0 to 1.4 and on both layouts of release 1.5, whose SRAM
+paths keep release 1.4's margins (`make lp-macro-pins`). The 950 MHz grade's abstract equals
 release 1.1's, the abstracts of releases 1.4 and 1.5 equal release 1.3's, and the released layouts (1.0 to 1.4)
 rebuild equal to their committed reference (`released/layouts.txt`). This is a block of one level, so its flat
 timing is its own timing.
@@ -57,20 +56,20 @@ and 1.3 change the RTL only through `eco/int8_range.patch`, applied to a copy. T
 outline needed no further RTL change. Release 1.4's metal revision adds `eco/bf16_zero.patch` on top, at the drain
 output registers, and its netlist is the base's with 40 spares rewired.
 
-| Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r21) | Release 1.2, Vt recovery (r22) | Compact outline, closed (r25) | Release 1.3, Vt recovery (r26) | Release 1.4 closed base (r29) | Release 1.4 base, Vt recovery (r30) | Release 1.4 metal revision (r32) | Release 1.5 closed (r36) | Release 1.5, Vt recovery (r36) |
+| Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r21) | Release 1.2, Vt recovery (r22) | Compact outline, closed (r25) | Release 1.3, Vt recovery (r26) | Release 1.4 closed base (r29) | Release 1.4 base, Vt recovery (r30) | Release 1.4 metal revision (r32) | Release 1.5 closed (r38) | Release 1.5, Vt recovery (r38) |
 |---|---|---|---|---|---|---|---|---| --- | --- | --- | --- | --- |
-| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps | +12.8 ps | +15.3 ps at 950 MHz (1.052 ns) | +11.0 ps | +22.4 ps at 850 MHz | +13.1 ps | +13.0 ps (`arr_stall` output) | +13.1 ps | +13.1 ps | +25.3 ps | +12.4 ps |
-| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps | +6.3 ps | +6.9 ps | +8.9 ps | +7.0 ps | +10.8 ps | +3.5 ps | +8.8 ps | +8.8 ps | +5.7 ps | +5.6 ps |
+| Clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 35 ps | setup slack +17.7 ps | +12.8 ps | +12.8 ps | +15.3 ps at 950 MHz (1.052 ns) | +11.0 ps | +22.4 ps at 850 MHz | +13.1 ps | +13.0 ps (`arr_stall` output) | +13.1 ps | +13.1 ps | +24.2 ps | +11.8 ps |
+| Hold | met at FF, uncertainty 8 ps | hold slack +2.8 ps | +6.3 ps | +6.3 ps | +6.9 ps | +8.9 ps | +7.0 ps | +10.8 ps | +3.5 ps | +8.8 ps | +8.8 ps | +7.2 ps | +7.4 ps |
 | Array, command, drain budgets | 765, 530, 470 ps | met | met | met | 684, 475, 421 ps at 950 MHz: met | met | 765, 530, 470 ps: met | met | met | met | met | met | met |
 | Scan shift mode | 100 MHz | setup slack +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns | +5.4 ns |
 | Outline | 2:1, 53% starting utilization, die at most 12,774.5 um2 | 159.84 x 79.92 um (12,774.4 um2), core 155.52 x 77.76 um | unchanged | unchanged | unchanged, 53.2% starting utilization (reported) | unchanged | 144.18 x 72.09 um (10,394 um2, goal at most 10,400), core 139.86 x 69.93 um, 65.5% starting utilization (65% within 1%) | unchanged | release 1.3's, 65.5% (spares not counted) | unchanged | unchanged | release 1.3's, 65.5% (gates and spares not counted) | unchanged |
 | Layers | signals M1 to M7, M8 and M9 power only | signals M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged | unchanged | signals M2 to M7, supply pins on M9 | unchanged | signals M2 to M7, supply pins on M9 | unchanged | unchanged | signals M2 to M7, supply pins on M9 | unchanged |
-| Static IR drop | 3% per rail | 0.66% | 0.66% | 0.66% | 0.74% | 0.74% | 0.70% | 0.70% | 0.70% | 0.70% | 0.70% | 0.37% (SRAMs at their gated power) | 0.36%; 0.44% at 3 mW per SRAM (`acc_slice_compact_lp_ir`) |
-| SLVT share | at most 28% of cells | 9.4% | 4.7% | 4.8% | 6.4% | 3.5% | 3.2% | 2.8% | 3.0% | 2.5% | 2.5% | 3.3% | 2.7% |
-| RVT share | at least 35% after the ECO | 0% | 83.4% | 83.2% | 0% | 84.3% | 0% | 87.3% | 0% | 88.4% | 88.4% | 0% | 84.5% |
-| Cell leakage at TT | recovered by the ECO | 62.5 uW (workload) | 20.6 uW (workload) | 20.5 uW (no workload) | 53.3 uW (workload) | 19.2 uW (workload) | 44.3 uW (no workload) | 14.5 uW (no workload) | 43.9 uW (no workload) | 13.9 uW (no workload) | 13.9 uW (no workload) | 45.9 uW (no workload) | 15.4 uW (no workload) |
-| Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW | 51.99 mW | 58.98 mW, 42.05 mW of it in the SRAMs | 58.23 mW | 52.82 mW, 37.73 mW of it in the SRAMs | 52.17 mW | 52.83 mW | 52.14 mW | 52.16 mW | 31.77 mW, 16.37 mW of it in the SRAMs | 31.11 mW, 16.37 mW of it in the SRAMs (at most 40: met) |
-| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized | 58 added, 3 removed, 49 resized, 0 moved | 33,174 cells placed (27,825 synthesized) plus taps and fill | unchanged, 28,247 resized | 32,467 cells placed (27,521 synthesized) plus taps and fill | unchanged, 28,403 resized | 33,232 cells placed, 350 of them spares (38.9 um2), plus taps and fill | unchanged, 29,445 resized (spares kept LVT) | 0 added, removed, moved or resized; 40 spares rewired, 112 nets routed | 33,432 cells placed, with 16 SRAM clock gates and 350 spares, plus taps and fill | unchanged, 28,316 resized (spares, clock and scan enable trees kept) |
+| Static IR drop | 3% per rail | 0.66% | 0.66% | 0.66% | 0.74% | 0.74% | 0.70% | 0.70% | 0.70% | 0.70% | 0.70% | 0.39% (SRAMs at their gated power) | 0.38%; 0.45% at 3 mW per SRAM (`acc_slice_compact_lp_ir`) |
+| SLVT share | at most 28% of cells | 9.4% | 4.7% | 4.8% | 6.4% | 3.5% | 3.2% | 2.8% | 3.0% | 2.5% | 2.5% | 3.6% | 2.9% |
+| RVT share | at least 35% after the ECO | 0% | 83.4% | 83.2% | 0% | 84.3% | 0% | 87.3% | 0% | 88.4% | 88.4% | 0% | 80.9% (read data paths kept at their Vt) |
+| Cell leakage at TT | recovered by the ECO | 62.5 uW (workload) | 20.6 uW (workload) | 20.5 uW (no workload) | 53.3 uW (workload) | 19.2 uW (workload) | 44.3 uW (no workload) | 14.5 uW (no workload) | 43.9 uW (no workload) | 13.9 uW (no workload) | 13.9 uW (no workload) | 47.4 uW (no workload) | 18.3 uW (no workload) |
+| Power at TT (workload) | reported | 52.79 mW, 37.7 mW of it in the SRAMs | 52.06 mW | 51.99 mW | 58.98 mW, 42.05 mW of it in the SRAMs | 58.23 mW | 52.82 mW, 37.73 mW of it in the SRAMs | 52.17 mW | 52.83 mW | 52.14 mW | 52.16 mW | 31.76 mW, 16.36 mW of it in the SRAMs | 31.11 mW, 16.36 mW of it in the SRAMs (at most 40: met) |
+| Instances | about 50,000 placed | 31,907 cells placed (27,370 synthesized) plus taps and fill | unchanged, 26,996 resized | 58 added, 3 removed, 49 resized, 0 moved | 33,174 cells placed (27,825 synthesized) plus taps and fill | unchanged, 28,247 resized | 32,467 cells placed (27,521 synthesized) plus taps and fill | unchanged, 28,403 resized | 33,232 cells placed, 350 of them spares (38.9 um2), plus taps and fill | unchanged, 29,445 resized (spares kept LVT) | 0 added, removed, moved or resized; 40 spares rewired, 112 nets routed | 33,847 cells placed, with 16 SRAM clock gates, 13 delay cells before them, a root clock buffer and 350 spares, plus taps and fill | unchanged, 27,494 resized (spares, clock and scan enable trees and read data paths kept) |
 | Throughput | no stall, 256-cycle drain | `stall_cycles` 0, `drain_cycles` 256 | same | same | same | same | same | same | same | same | same | same | same |
 | DRC, router, LVS | clean | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | Frozen | against the released layout | | ports, pins, outline, logic, placement, clock tree, every layer | ports, pins, pin order, outline, placement, clock tree, netlist with each change listed, V7 to M9 | | ports, pins, outline, logic, placement, clock tree, every layer | | ports, pins, outline, logic, placement, clock tree, every layer |  | ports, pins, outline, logic, placement, clock tree, every layer | ports, pins, pin order, outline, base layers, clock tree, V0, V4 to V9 and M5 to M9 (M1 to M4 and V1 to V3 changed) |  | ports, pins, outline, logic, placement, clock tree, every layer |
@@ -137,22 +136,22 @@ bench of its own, which sign-off's gate simulation and release bars do not count
 ECO netlist itself; the spare flops' hold muxes are planned from spare gates but none has been built; the two
 surviving mutants are release 1.0's. As before, DRC is sampled and the SRAM figures rest on the typical-only view.
 
-Open in release 1.5 (run r36): `tb/pending` holds three rows, and release 1.5 is signed off by sign-off's command on
-all three configurations, but not every own target is met.
+Open in release 1.5 (run r38): `tb/pending` holds one row, and every own target of release 1.5 is met.
 
-- Misses: the slow Liberty view's minimum period is 1171.9 ps against 1166.0 ps from the routed block, 0.9 ps
-  beyond the views check's 5 ps, so `make lp-eco-checks` fails on that item (its cause lies in the model writer and
-  is not found). The SRAM read address and enable setup at SS (117.3 against 145.5 ps in release 1.4), write hold at
-  FF (15.7 against 19.2 ps) and read data hold at FF (146.3 against 159.0 ps) are below release 1.4's margins, with
-  the other three SRAM path classes kept (run r35 tried a later pin arrival and failed otherwise).
 - Listed survivor: sign-off's mutant that holds the test enable of one register-bank clock gate high survives the
   locked testbench, since a gate tied on changes only power; the gating check kills it, and also kills the other
   survivor (an unreset valid bit), but only as an unknown in its four-state reset run.
-- Known and left: the SRAM pins lead the register mean by 30 to 66 ps at SS, about 30 ps more than in release 1.4,
-  because the taps near the macros are either a high tree level or a leaf. The power figures and so the saving rest on
-  the SRAM's typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on silicon
-  the gain would be smaller. The gating check never drives `scan_en` high and runs without delays. The Vt recovery
-  keeps the scan enable tree at LVT in release 1.5 only. As before, DRC is sampled.
+- Closed since run r36: the slow Liberty view's minimum period (1171.9 against 1166.0 ps routed) came from two top
+  clock buffers on `clk`, which the model writer times at the Liberty's top input slew; a root buffer brings it to
+  1166.6 ps, equal to the routed block. All six SRAM path classes now keep at least release 1.4's margin (read address
+  and enable setup at SS 168.5 against 145.5 ps, write hold at FF 38.2 against 19.2 ps, read data hold at FF 174.2
+  against 159.0 ps), through the pin aim, guard bands in the flow and the Vt recovery (`flow/lp/sram_margins.sdc`)
+  and read data paths kept at their Vt.
+- Known and left: the SRAM path margins are measured by `make lp-macro-pins`, which reports and does not fail, and
+  the guard bands act only in the flow and the Vt recovery. The power figures and so the saving rest on the SRAM's
+  typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on silicon the gain
+  would be smaller. The gating check never drives `scan_en` high and runs without delays. The Vt recovery keeps the
+  scan enable tree and the read data paths at their Vt in release 1.5 only. As before, DRC is sampled.
 
 ## Documents
 
