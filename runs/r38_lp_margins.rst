@@ -84,6 +84,8 @@ Read data, setup                  788.7             793.7             795.5
 Read data, hold FF                159.0             146.3             174.2
 ================================  ================  ================  ================
 
+The closed layout of r38 keeps them too, with 263.1, 90.9, 725.2, 23.6, 796.2 and 174.0 ps in the order of the table.
+
 Pin leads against the register mean on the Vt recoveries (read clock, write clock, ps). The register mean is 225.4
 ps at SS and 133.8 ps at FF in r38:
 
