@@ -18,7 +18,8 @@ Item                            Where
 RTL change                      ``eco/sram_clock_gate.patch``, applied after ``eco/int8_range.patch`` and
                                 ``eco/bf16_zero.patch`` to a copy in ``build/lp/src``
 Layout settings and hooks       ``flow/lp/`` (the SRAM clock gates set aside before the tree and hung
-                                beside their macros after it), on top of release 1.4's spare settings
+                                beside their macros after it, a root buffer on ``clk``, guard bands at
+                                the SRAM pins), on top of release 1.4's spare settings
 Build                           ``make lp-route`` (closed layout) and ``make lp-eco`` (Vt recovery, the
                                 tape-out base) into ``build/lp``, targets in ``lp/lp.mk``
 Hand-off views                  ``make lp-eco-checks`` into ``build/lp/eco/views``
@@ -29,32 +30,30 @@ Sign-off configurations         ``signoff/acc_slice_compact_lp.toml``, ``_lp_eco
 ==============================  ==========================================================================
 
 Power at TT on the workload falls from 52.14 mW (release 1.4's base, run r30) to 31.11 mW on the Vt recovery, and
-the SRAMs from 37.73 to 16.37 mW (run r36). The closed layout meets +25.3 ps of setup at SS and +5.7 ps of hold at FF
-at sign-off, and the Vt recovery +12.4 and +5.6 ps, with the static drop judged at 3 mW per SRAM in
-``acc_slice_compact_lp_ir``. The gating check holds every SRAM clock pin and every register-bank clock gate to pulse
-only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
+the SRAMs from 37.73 to 16.36 mW (run r38). The closed layout meets +24.2 ps of setup at SS and +7.2 ps of hold at FF
+at sign-off, and the Vt recovery +11.8 and +7.4 ps with 80.9% RVT, with the static drop judged at 3 mW per SRAM in
+``acc_slice_compact_lp_ir``. The macro pins lead the register mean by 23 to 35 ps at SS, as in release 1.4, and every
+SRAM path class keeps at least release 1.4's margin after the Vt recovery. The gating check holds every SRAM clock
+pin and every register-bank clock gate to pulse only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
 ``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations, and ``make signoff`` from a clean checkout
-rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.4
-and the released-layout reference check. It exited 2 on the one listed miss of release 1.5's views check (run r37).
+rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.5
+and the released-layout reference check, and exited 0 (run r39).
 
-Open in release 1.5: ``tb/pending`` holds three rows.
+Open in release 1.5: ``tb/pending`` holds one row. Sign-off's mutant that holds one register-bank gate's test enable
+high survives the locked testbench, since it changes only power. The gating check kills it, and kills the unreset
+valid bit too, though only as an unknown in its four-state reset run.
 
-- The slow Liberty view gives a minimum period of 1171.9 ps against 1166.0 ps from the routed block, 0.9 ps beyond
-  the views check's tolerance of 5 ps. The view is pessimistic and below the period, and the cause, inside the model
-  writer, is not found (run r36).
-- Three SRAM path classes keep less than in release 1.4 after the Vt recovery: read address and enable setup at SS
-  (117.3 against 145.5 ps), write hold at FF (15.7 against 19.2 ps) and read data hold at FF (146.3 against
-  159.0 ps). The pins lead the register mean by about 30 ps more than in 1.4, and each read enable also drives its
-  buffer's read gates. A later aim (run r35) left one pin at the mean and the recovery short of its floor.
-- Sign-off's mutant that holds one register-bank gate's test enable high survives the locked testbench, since it
-  changes only power. The gating check kills it, and kills the unreset valid bit too, though only as an unknown in its
-  four-state reset run.
+Closed since run r36: the slow view's minimum period (1171.9 against 1166.0 ps) came from two top clock buffers on the
+port, which the model writer times at the Liberty's top input slew, and a root buffer brings it to the routed value.
+The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data paths kept
+at their Vt (run r38).
 
 Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of
 its clock power inside the macro, so the gain on silicon would be smaller. The gating check never raises ``scan_en``
-and runs without delays. The Vt recovery keeps the scan enable tree at LVT in release 1.5 only, so the released
-recoveries are unchanged. As in release 1.4, DRC is sampled.
+and runs without delays. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5
+only, so the released recoveries are unchanged. The SRAM path margins are measured by ``make lp-macro-pins``, which
+reports and does not fail. As in release 1.4, DRC is sampled.
 
 Release 1.4
 -----------

@@ -56,4 +56,5 @@ r35  f3242d0         ECO        +9.5       0          +6.0       2         not r
 r36  ac831ac         ECO        +12.4      0          +5.6       2         0        5,214        r36_lp_closed.rst
 r37  7212c23         release    +12.4      0          +5.6       2         0        5,214        r37_release_1_5.rst
 r38  217af57         ECO        +11.8      0          +7.4       2         0        5,238        r38_lp_margins.rst
+r39  433ff53         release    +11.8      0          +7.4       2         0        5,238        r39_release_1_5.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

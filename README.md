@@ -77,35 +77,33 @@ output registers, and its netlist is the base's with 40 spares rewired.
 | Coverage, mutants | 90%, 85% and 70% | 100%, 93% and 95% | same | 100%, 93% and 100% on the patched RTL and testbench | 100%, 93% and 100% (1.1 testbench) | same | 100%, 93% and 100% (1.1 testbench) | same | 100%, 93% and 100% (1.1 testbench) | same | 100%, 93% and 100% (twice-patched testbench, `bf16_zero` as its own bench) | 100%, 93% and 100% (locked testbench, `bf16_zero` as its own bench); survivors killed by the gating check | same |
 | Footprint (LEF) | 950 MHz grade equal to release 1.1's; release 1.3 a new outline | | | | every metal shape inside release 1.1's obstructions and pins | abstract equal to release 1.1's in size, pins, pin shapes, supply pins, layers and obstructions | own outline and pins, not a drop-in for 1.1 | own abstract, checked against the die and the RTL | same wiring as the base | every metal shape inside release 1.3's obstructions and pins; LEF equal to 1.3's | LEF equal to the base's | same wiring as the Vt recovery | LEF equal to 1.3's; every metal shape inside 1.3's obstructions and pins |
 
-Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and
-`make signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes,
-gave both `SIGNOFF PASS` lines and passed every own check. Release 1.1 (run r16, `runs/r16_release_1_1.rst`):
-`signoff run --release` passed on the INT8 configuration (`SIGNOFF PASS acc_slice_eco_int8: 30 passed`), and
-`make signoff` in a fresh clone of commit `6af9764` rebuilt all three layouts and their views in 44 minutes, gave all
-three `SIGNOFF PASS` lines and passed every own check. Release 1.2 (run r23, `runs/r23_release_1_2.rst`):
-`signoff run --release` passed on both grade configurations (`SIGNOFF PASS acc_slice_950: 29 passed`,
-`SIGNOFF PASS acc_slice_950_eco: 30 passed`), and `make signoff` in a fresh clone of commit `7153483` rebuilt all five
-layouts byte for byte and their views in 83 minutes, gave all five `SIGNOFF PASS` lines and passed every own check,
-the comparison of the grade's abstract with release 1.1's included. Release 1.3 (run r27,
-`runs/r27_release_1_3.rst`): `signoff run --release` passed on both compact configurations
-(`SIGNOFF PASS acc_slice_compact: 29 passed`, `SIGNOFF PASS acc_slice_compact_eco: 30 passed`), and `make signoff`
-in a fresh clone of commit `baa60e4` rebuilt all seven layouts byte for byte and their views in 102 minutes, gave
-all seven `SIGNOFF PASS` lines, passed every own check and found the released layouts equal to their committed
-reference. A first clean run of commit `d784ee0` passed every sign-off too, but one own check could not find its
-input and the target failed; `baa60e4` mended it. Release 1.4 (run r33, `runs/r33_release_1_4.rst`):
-`signoff run --release` passed on all three new configurations (`SIGNOFF PASS acc_slice_compact_spare: 29 passed`,
-`SIGNOFF PASS acc_slice_compact_spare_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_metal: 30 passed`), and
-`make signoff` in a fresh clone of commit `a5b3d92` rebuilt all ten layouts byte for byte and their views in 153
-minutes, gave all ten `SIGNOFF PASS` lines, passed every own check (the spare check and the metal revision's function
-checks included) and found releases 1.0 to 1.3 equal to their committed reference. Release 1.5 (run r37,
-`runs/r37_release_1_5.rst`): `signoff run --release` passed on all three new configurations
-(`SIGNOFF PASS acc_slice_compact_lp: 29 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed`,
-`SIGNOFF PASS acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of commit `7212c23` rebuilt
-all twelve layouts byte for byte and their views in 162 minutes, gave all thirteen `SIGNOFF PASS` lines, passed every
-own check of releases 1.0 to 1.4 and found releases 1.0 to 1.4 equal to their committed reference. It exited 2 on the
-views check's minimum period of release 1.5, the miss listed in `tb/pending`; the checks that this skipped ran in the
-same build afterwards and passed, and commit `d9d8f3a` no longer skips them. `doc/release.rst` says what 1.0 to 1.5
-contain.
+Release 1.0 (run r14, `runs/r14_release.rst`): `signoff run --release` passed on both configurations, and `make
+signoff` in a fresh clone of commit `2090deb` rebuilt the closed design, the ECO and the views in 22 minutes, gave
+both `SIGNOFF PASS` lines and passed every own check. Release 1.1 (run r16, `runs/r16_release_1_1.rst`): `signoff run
+--release` passed on the INT8 configuration (`SIGNOFF PASS acc_slice_eco_int8: 30 passed`), and `make signoff` in a
+fresh clone of commit `6af9764` rebuilt all three layouts and their views in 44 minutes, gave all three `SIGNOFF PASS`
+lines and passed every own check. Release 1.2 (run r23, `runs/r23_release_1_2.rst`): `signoff run --release` passed on
+both grade configurations (`SIGNOFF PASS acc_slice_950: 29 passed`, `SIGNOFF PASS acc_slice_950_eco: 30 passed`), and
+`make signoff` in a fresh clone of commit `7153483` rebuilt all five layouts byte for byte and their views in 83
+minutes, gave all five `SIGNOFF PASS` lines and passed every own check, the comparison of the grade's abstract with
+release 1.1's included. Release 1.3 (run r27, `runs/r27_release_1_3.rst`): `signoff run --release` passed on both
+compact configurations (`SIGNOFF PASS acc_slice_compact: 29 passed`, `SIGNOFF PASS acc_slice_compact_eco: 30 passed`),
+and `make signoff` in a fresh clone of commit `baa60e4` rebuilt all seven layouts byte for byte and their views in 102
+minutes, gave all seven `SIGNOFF PASS` lines, passed every own check and found the released layouts equal to their
+committed reference. A first clean run of commit `d784ee0` passed every sign-off too, but one own check could not find
+its input and the target failed; `baa60e4` mended it. Release 1.4 (run r33, `runs/r33_release_1_4.rst`): `signoff run
+--release` passed on all three new configurations (`SIGNOFF PASS acc_slice_compact_spare: 29 passed`, `SIGNOFF PASS
+acc_slice_compact_spare_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_metal: 30 passed`), and `make signoff` in a
+fresh clone of commit `a5b3d92` rebuilt all ten layouts byte for byte and their views in 153 minutes, gave all ten
+`SIGNOFF PASS` lines, passed every own check (the spare check and the metal revision's function checks included) and
+found releases 1.0 to 1.3 equal to their committed reference. Release 1.5 (run r39, `runs/r39_release_1_5.rst`, on the
+layouts of run r38): `signoff run --release` passed on all three new configurations (`SIGNOFF PASS
+acc_slice_compact_lp: 29 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed`, `SIGNOFF PASS
+acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of commit `433ff53` rebuilt all twelve
+layouts byte for byte and their views in 177 minutes, gave all thirteen `SIGNOFF PASS` lines, passed every own check
+of releases 1.0 to 1.5 (release 1.5's views, equivalence, function and gating checks included), found releases 1.0 to
+1.4 equal to their committed reference and exited 0. The earlier run r37 had exited 2 on the views check's minimum
+period. `doc/release.rst` says what 1.0 to 1.5 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
