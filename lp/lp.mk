@@ -80,8 +80,7 @@ lp-closed-checks: $(LP_SOURCE)/applied $(SPARE_KEEPOUT)
 	$(CHECK_SPARES) --def $(LP_CLOSED_DEF)
 
 # Own checks on the base (RVT at least 35%), the spare check, its views and the abstract against release 1.3's.
-# The views check misses on the slow model's minimum period (tb/pending), so every check runs on and the
-# target fails at the end.
+# Every check runs on after a miss, and the target fails at the end.
 lp-eco-checks: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
 	+$(LP_MAKE) route-views eco
 	+status=0; \
@@ -125,7 +124,7 @@ signoff-function-lp: $(LP_SOURCE)/applied
 ci-lp: lp-ci-flow lp-gating-check-rtl test-lp-gating-check signoff-function-lp
 
 # SRAM clock pins against the register mean, with the slack of the SRAM paths, on both release 1.5 layouts and on
-# release 1.4's base, one corner a session. Reports only: the run records compare them.
+# release 1.4's base, one corner a session
 LP_PIN_DIR := $(LP_DIR)/macro_pins
 LP_PIN_LAYOUTS := closed=$(LP_DIR)/flow eco=$(LP_DIR)/eco release_1_4=$(SPARE_DIR)/eco
 LP_PIN_CORNERS := slow typical fast
@@ -149,6 +148,48 @@ $(foreach layout,$(LP_PIN_LAYOUTS),$(foreach corner,$(LP_PIN_CORNERS),$(eval $(c
 .PHONY: lp-macro-pins
 lp-macro-pins: $(LP_PIN_REPORTS)
 	@for report in $^; do echo "== $$report"; cat $$report; done
+
+# SRAM path margins of both layouts against release 1.4's base, setup at SS and hold at FF
+CHECK_SRAM_MARGINS = $(PYTHON) scripts/check_sram_margins.py
+LP_MARGIN_REFERENCE := $(LP_PIN_DIR)/release_1_4_slow.rpt $(LP_PIN_DIR)/release_1_4_fast.rpt
+LP_MARGIN_ARGUMENTS = --reference $(LP_MARGIN_REFERENCE) \
+	--candidate closed $(LP_PIN_DIR)/closed_slow.rpt $(LP_PIN_DIR)/closed_fast.rpt \
+	--candidate eco $(LP_PIN_DIR)/eco_slow.rpt $(LP_PIN_DIR)/eco_fast.rpt
+LP_MARGIN_REPORTS := $(filter-out %_typical.rpt,$(LP_PIN_REPORTS))
+
+.PHONY: lp-sram-margins test-lp-sram-margins
+lp-sram-margins: $(LP_MARGIN_REPORTS) scripts/check_sram_margins.py
+	$(CHECK_SRAM_MARGINS) $(LP_MARGIN_ARGUMENTS)
+
+# Planted cases on copies of the base's reports: its worst read address setup at the reference's figure passes,
+# 0.1 ps below it fails, and so does a write hold 0.1 ps below, while a report without its last pin cannot be read
+LP_MARGIN_BAD := $(LP_PIN_DIR)/bad
+define lp_margin_case
+	$(CHECK_SRAM_MARGINS) --reference $(LP_MARGIN_REFERENCE) --candidate eco $(2) > $(LP_MARGIN_BAD)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq $(3) ] && grep -q "$(strip $(4))" $(LP_MARGIN_BAD)/$(1).log; then echo "SRAM margin check: $(1) gives $(3)"; \
+	else cat $(LP_MARGIN_BAD)/$(1).log; echo "SRAM margin check: $(1) gave $$status, expected $(3)"; exit 1; fi
+endef
+
+test-lp-sram-margins: $(LP_MARGIN_REPORTS) scripts/check_sram_margins.py
+	@mkdir -p $(LP_MARGIN_BAD)
+	@setup=$$(awk '$$2 == "rclk" {print $$6}' $(LP_PIN_DIR)/release_1_4_slow.rpt | sort -g | head -1); \
+	hold=$$(awk '$$2 == "wclk" {print $$9}' $(LP_PIN_DIR)/release_1_4_fast.rpt | sort -g | head -1); \
+	test -n "$$setup" && test -n "$$hold" || { echo "SRAM margin check: no reference figures"; exit 1; }; \
+	awk -v value=$$setup '$$1 == "u_sram_b1_m3.u_macro" && $$2 == "rclk" {$$6 = value} {print}' \
+	  $(LP_PIN_DIR)/eco_slow.rpt > $(LP_MARGIN_BAD)/setup_equal_slow.rpt; \
+	awk -v value=$$setup '$$1 == "u_sram_b1_m3.u_macro" && $$2 == "rclk" {$$6 = sprintf("%.1f", value - 0.1)} {print}' \
+	  $(LP_PIN_DIR)/eco_slow.rpt > $(LP_MARGIN_BAD)/setup_below_slow.rpt; \
+	awk -v value=$$hold '$$1 == "u_sram_b1_m3.u_macro" && $$2 == "wclk" {$$9 = sprintf("%.1f", value - 0.1)} {print}' \
+	  $(LP_PIN_DIR)/eco_fast.rpt > $(LP_MARGIN_BAD)/hold_below_fast.rpt; \
+	sed '$$d' $(LP_PIN_DIR)/eco_fast.rpt > $(LP_MARGIN_BAD)/short_fast.rpt
+	@$(call lp_margin_case,setup_equal,$(LP_MARGIN_BAD)/setup_equal_slow.rpt $(LP_PIN_DIR)/eco_fast.rpt,0,^SRAM margin check: pass)
+	@$(call lp_margin_case,setup_below,$(LP_MARGIN_BAD)/setup_below_slow.rpt $(LP_PIN_DIR)/eco_fast.rpt,1,\
+	  ^read_address_setup .* eco at u_sram_b1_m3.u_macro.* FAIL)
+	@$(call lp_margin_case,hold_below,$(LP_PIN_DIR)/eco_slow.rpt $(LP_MARGIN_BAD)/hold_below_fast.rpt,1,\
+	  ^write_hold .* eco at u_sram_b1_m3.u_macro.* FAIL)
+	@$(call lp_margin_case,short_report,$(LP_PIN_DIR)/eco_slow.rpt $(LP_MARGIN_BAD)/short_fast.rpt,2,\
+	  no line for u_sram_b1_m3.u_macro/wclk)
 
 # Pictures for the run records
 .PHONY: lp-pictures
