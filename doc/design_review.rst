@@ -220,7 +220,7 @@ K1   serious  The register banks' ICGx1 driving a 25 fF macro clock pin    The m
               limit, and the delay uses up the lead that covers the        before the tree and hangs each, straight or through a delay  arrival of each macro pin
               macros' input hold. The released hooks take off the tree     cell, on the tree net that gives its macro pin release 1.4's against the register mean
               only macro pins that sit on clk, so the tree builder would   lead (23 to 35 ps at SS routed), with the gate beside its    and the SRAM path margins
-              balance the gates like registers, each macro pin would land  macro's pin. A root buffer keeps clk on one cell. Guard      (make lp-macro-pins, runs
+              balance the gates like registers, each macro pin would land  macro's pin. A root buffer keeps clk on one cell. Guard      (make lp-sram-margins, runs
               a gate delay after the mean, and hold at FF would fail on    bands in the flow and the Vt recovery hold release 1.4's     r34, r36 and r38)
               about 350 macro input nets.                                  SRAM path margins. No own check of clock-pin slew is added,
                                                                            because sign-off's clock check holds the slew at every clock

@@ -666,11 +666,11 @@ Read data                      788.7 / 159.0  790 / 162            ``set_max_del
                                                                    160`` from ``rclk``
 =============================  =============  ===================  ============================================
 
-(setup at SS / hold at FF in ps; hold guards include the flow's 2 ps hold margin). The exceptions on the read data
-only tighten the period's checks, and both still count the clock latency, uncertainty and library checks. Sign-off,
-the views and the reports time ``constraints/func.sdc`` alone, and ``make lp-macro-pins`` reports each class against
-release 1.4. The recovery also keeps the read data paths, from ``rdata_out`` up to and including the registers, at
-their Vt, which keeps their setup where the layout left it.
+(setup at SS / hold at FF in ps; hold guards include the flow's 2 ps hold margin). The exceptions on the read data only
+tighten the period's checks, and both still count the clock latency, uncertainty and library checks. Sign-off, the views
+and the reports time ``constraints/func.sdc`` alone, and ``make lp-sram-margins`` fails any class whose worst slack on
+either layout is below release 1.4's. The recovery also keeps the read data paths, from ``rdata_out`` up to and
+including the registers, at their Vt, which keeps their setup where the layout left it.
 
 Power grid (design review K2). The grid of release 1.3 is kept. Sign-off judges the static drop at the workload's
 power, and with gating each macro draws about 2.05 mW on the workload, so the two main configurations judge the drop

@@ -49,11 +49,11 @@ port, which the model writer times at the Liberty's top input slew, and a root b
 The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data paths kept
 at their Vt (run r38).
 
-Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of
-its clock power inside the macro, so the gain on silicon would be smaller. The gating check never raises ``scan_en``
-and runs without delays. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5
-only, so the released recoveries are unchanged. The SRAM path margins are measured by ``make lp-macro-pins``, which
-reports and does not fail. As in release 1.4, DRC is sampled.
+Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its
+clock power inside the macro, so the gain on silicon would be smaller. The gating check never raises ``scan_en`` and
+runs without delays. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5 only,
+so the released recoveries are unchanged. The guard bands act only in the flow and the Vt recovery, and the SRAM path
+margins are checked on the routed layouts (``make lp-sram-margins``). As in release 1.4, DRC is sampled.
 
 Release 1.4
 -----------

@@ -44,7 +44,7 @@ Sign-off gave `SIGNOFF PASS acc_slice: 28 passed`, `SIGNOFF PASS acc_slice_eco: 
 `SIGNOFF PASS acc_slice_compact_lp: 28 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 29 passed` and
 `SIGNOFF PASS acc_slice_compact_lp_ir: 28 passed` (the runs that wrote their rows of `runs/signoff.csv`). The
 project's own checks passed on the ten layouts of releases 1.0 to 1.4 and on both layouts of release 1.5, whose SRAM
-paths keep release 1.4's margins (`make lp-macro-pins`). The 950 MHz grade's abstract equals
+paths keep release 1.4's margins (`make lp-sram-margins`). The 950 MHz grade's abstract equals
 release 1.1's, the abstracts of releases 1.4 and 1.5 equal release 1.3's, and the released layouts (1.0 to 1.4)
 rebuild equal to their committed reference (`released/layouts.txt`). This is a block of one level, so its flat
 timing is its own timing.
@@ -145,10 +145,10 @@ Open in release 1.5 (run r38): `tb/pending` holds one row, and every own target 
   and enable setup at SS 168.5 against 145.5 ps, write hold at FF 38.2 against 19.2 ps, read data hold at FF 174.2
   against 159.0 ps), through the pin aim, guard bands in the flow and the Vt recovery (`flow/lp/sram_margins.sdc`)
   and read data paths kept at their Vt.
-- Known and left: the SRAM path margins are measured by `make lp-macro-pins`, which reports and does not fail, and
-  the guard bands act only in the flow and the Vt recovery. The power figures and so the saving rest on the SRAM's
-  typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on silicon the gain
-  would be smaller. The gating check never drives `scan_en` high and runs without delays. The Vt recovery keeps the
+- Known and left: the guard bands on the SRAM paths act only in the flow and the Vt recovery, and the SRAM path
+  margins are checked on the routed layouts afterwards (`make lp-sram-margins`). The power figures and so the saving
+  rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on
+  silicon the gain would be smaller. The gating check never drives `scan_en` high and runs without delays. The Vt recovery keeps the
   scan enable tree and the read data paths at their Vt in release 1.5 only. As before, DRC is sampled.
 
 ## Documents
@@ -221,6 +221,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make lp-closed-checks`, `lp-eco-checks` | the release 1.4 own checks and the spare check on both release 1.5 layouts, and the Vt recovery's views, footprint and LEF comparison with release 1.3 |
 | `make lp-equivalence`, `lp-function`, `lp-gating-check`, `test-lp-gating-check` | equivalence of the placed netlist with the thrice-patched RTL, `bf16_zero` on the RTL and both netlists, the gating check and its bad cases |
 | `make lp-macro-pins`, `lp-pictures` | SRAM clock arrival and SRAM path slack on both layouts and release 1.4's base, and the pictures |
+| `make lp-sram-margins`, `test-lp-sram-margins` | the worst slack of each SRAM path class on both layouts against release 1.4's base, and its planted cases |
 | `make released-reference-check` | the released layouts (1.0 to 1.4) against `released/layouts.txt`, with its moved-pin case in `test-released-reference-check` |
 | `make signoff` | the thirteen whole sign-off runs (closed design, releases 1.0 and 1.1, the 950 MHz grade and release 1.2, the compact outline and release 1.3, release 1.4's closed base, base and metal revision, release 1.5's closed layout and Vt recovery, the latter also at 3 mW per SRAM) in two streams, each followed by the own checks, then the released-layout reference check |
 | `make profile` | hold cells by cause, slack histograms and Vt mix of a routed layout |
