@@ -56,7 +56,7 @@ module gating_cell_monitor (
     judged = known;
     if (!known) begin
       record.unknown_cycles++;
-    end else if ($isunknown({enable, gating_tb.bench.scan_en})) begin
+    end else if (gating_tb.bench.scan_en !== 1'b1 && $isunknown({enable, gating_tb.bench.scan_en})) begin
       error($sformatf("ENA %b and scan_en %b in cycle %0d", enable, gating_tb.bench.scan_en, cycle));
     end
     cycle_enabled = enable === 1'b1 || gating_tb.bench.scan_en === 1'b1;

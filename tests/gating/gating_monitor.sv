@@ -30,6 +30,8 @@ module gating_monitor #(
   // Enabled cycles
   // Until reset reaches the port registers the enable is unknown and the gate passes unknown edges. These first
   // cycles are counted apart and not judged, and from the first known enable on an unknown one is an error.
+  // While scan_en is high the gate passes every edge whatever its enable, so an unknown enable is allowed then. In
+  // the netlist the shift carries unreset flops into the enable logic.
   // The bench drives its inputs at the falling edge, so the enable read at the rising edge of the bench clock is
   // the value from before any register of this cycle has changed.
   always @(posedge clk) begin
@@ -37,7 +39,7 @@ module gating_monitor #(
     known |= !$isunknown({enable, scan_en});
     if (!known) begin
       unknown_cycles++;
-    end else if ($isunknown({enable, scan_en})) begin
+    end else if (scan_en !== 1'b1 && $isunknown({enable, scan_en})) begin
       error($sformatf("%s %b and scan_en %b in cycle %0d", ENABLE, enable, scan_en, cycle));
     end
     cycle_enabled = enable === 1'b1 || scan_en === 1'b1;
