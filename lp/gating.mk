@@ -1,30 +1,35 @@
 # Clock gating of release 1.5 on the thrice-patched RTL and on the Vt recovery's netlist
 
 GATING_DIR := $(LP_DIR)/checks/gating
-GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_cell_monitor.sv tests/gating/gating_tb.sv
+GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_cell_monitor.sv tests/gating/gating_tb.sv \
+	tests/gating/gating_scan_bench.sv
 GATING_BENCH_FILES := $(addprefix $(LP_SOURCE)/,$(INT8_BENCH_FILES))
 GATING_NETLIST ?= $(LP_DIR)/eco/final.v
-GATING_TESTS := workload random reset
+GATING_TESTS := workload random reset scan
 GATING_TIMEOUT := timeout 120
 
-# The random run is the one that enables every register-bank gate, so it alone must see each of them pulse
-GATING_FULL_TEST := random
+# The random run enables every register-bank gate and the scan run holds scan_en high, so these two must see each
+# of them pulse
+GATING_FULL_TESTS := random scan
 
 # The RTL has 108 instances of acc_clock_gate. The netlist must hold as many bound cells as it has x1 clock gates of
 # any Vt, so a gate swapped to a cell the bind does not name fails the count.
 GATING_RTL_GATES := 108
 GATING_NETLIST_GATES = $$(grep -cE '^ *ICGx1_ASAP7_75t_(L|R|SL) ' $(GATING_NETLIST))
 
+# The scan run replaces the locked testbench with tests/gating/gating_scan_bench.sv
 # $(1) folder, $(2) simulator command, $(3) design files and models, $(4) test
 define run_gating
-	$(GATING_TIMEOUT) $(2) --top gating_tb $(GATING_BENCH_FILES) $(GATING_BENCH) $(3) +test=$(4) +seed=1 \
-	  $$([ "$(4)" = $(GATING_FULL_TEST) ] && echo +every_gate_pulses) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	$(GATING_TIMEOUT) $(2) $$([ "$(4)" = scan ] && echo -D GATING_SCAN) --top gating_tb $(GATING_BENCH_FILES) \
+	  $(GATING_BENCH) $(3) +test=$(4) +seed=1 \
+	  $$(case " $(GATING_FULL_TESTS) " in *" $(4) "*) echo +every_gate_pulses;; esac) > $(1)/sim.log 2>&1; \
+	echo $$? > $(1)/status
 endef
 
 # Every one of the sixteen pins must have its summary line, and the register-bank line must count every gate.
 # $(1) folder, $(2) label, $(3) expected register-bank gates
 define judge_gating
-	grep -E "^(u_sram_b[01]_m[0-3] [rw]clk: |register-bank gates: |ERROR|GATING|BENCH)" $(1)/sim.log \
+	grep -E "^(u_sram_b[01]_m[0-3] [rw]clk: |register-bank gates: |ERROR|GATING|BENCH|scan bench: )" $(1)/sim.log \
 	  || tail -20 $(1)/sim.log; \
 	gates=$$(sed -n 's/^register-bank gates: \([0-9]*\) gates, .*/\1/p' $(1)/sim.log); \
 	if [ "$$(cat $(1)/status)" = 0 ] && grep -q "^GATING PASS" $(1)/sim.log && ! grep -q "GATING FAIL" $(1)/sim.log \

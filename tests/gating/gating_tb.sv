@@ -1,6 +1,4 @@
-// Clock gating check around the locked testbench
-
-// Macro clock gating check around the locked testbench
+// Clock gating check around the locked testbench, or around the scan bench when GATING_SCAN is defined
 
 // The netlist is flat, with the hierarchy kept in escaped instance names
 `ifdef GATING_NETLIST
@@ -33,7 +31,11 @@
 
 module gating_tb;
 
+`ifdef GATING_SCAN
+  gating_scan_bench bench ();
+`else
   acc_slice_tb bench ();
+`endif
 
   `WATCH_MACRO(B0_M0, "u_sram_b0_m0")
   `WATCH_MACRO(B0_M1, "u_sram_b0_m1")
