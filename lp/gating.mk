@@ -66,9 +66,10 @@ lp-gating-check-netlist: $(LP_SOURCE)/applied $(GATING_BENCH) $(GATE_MODELS)
 # Planted cases, each a patch in tests/cases/lp with its test and the summary lines that must fail, and no others.
 # read_gate_tied_on ties the read gate of acc_sram on. The other two are sign-off's surviving mutants: the one-cycle
 # reset of the reset run leaves the unreset x1_valid unknown, and the unknown reaches every write enable, while the
-# stuck test enable pulses column 7's R stage in every cycle. The bench alone is run on each copy too, and its result
-# is printed but not judged, because none of these changes a port value.
-GATING_CASES := read_gate_tied_on forward_x1_valid_no_reset column7_r_gate_test_enable_high
+# stuck test enable pulses column 7's R stage in every cycle. read_gate_test_enable_low ties the read gate's test
+# enable low, which only the scan run can see. The bench alone is run on each copy too, and its result is printed but
+# not judged, because none of these changes a port value.
+GATING_CASES := read_gate_tied_on forward_x1_valid_no_reset column7_r_gate_test_enable_high read_gate_test_enable_low
 GATING_MACROS := u_sram_b0_m0 u_sram_b0_m1 u_sram_b0_m2 u_sram_b0_m3 u_sram_b1_m0 u_sram_b1_m1 u_sram_b1_m2 u_sram_b1_m3
 GATING_CASE_TEST_read_gate_tied_on := workload
 GATING_CASE_FAILS_read_gate_tied_on := $(addsuffix @rclk,$(GATING_MACROS))
@@ -76,6 +77,14 @@ GATING_CASE_TEST_forward_x1_valid_no_reset := reset
 GATING_CASE_FAILS_forward_x1_valid_no_reset := $(addsuffix @wclk,$(GATING_MACROS))
 GATING_CASE_TEST_column7_r_gate_test_enable_high := workload
 GATING_CASE_FAILS_column7_r_gate_test_enable_high := gating_tb.bench.dut.g_column[7].u_column.u_r_gate.u_icg
+GATING_CASE_TEST_read_gate_test_enable_low := scan
+GATING_CASE_FAILS_read_gate_test_enable_low := $(addsuffix @rclk,$(GATING_MACROS))
+
+# Bench run alone on each case, by its test
+GATING_CASE_BENCH_workload := acc_slice_tb
+GATING_CASE_BENCH_random := acc_slice_tb
+GATING_CASE_BENCH_reset := acc_slice_tb
+GATING_CASE_BENCH_scan := gating_scan_bench
 
 .PHONY: test-lp-gating-check $(addprefix test-lp-gating-check-,$(GATING_CASES))
 
@@ -97,7 +106,8 @@ test-lp-gating-check-$(1): $(LP_SOURCE)/applied $(GATING_BENCH) tests/cases/lp/$
 	else \
 	  tail -30 $(2)/sim.log; echo "gating check: $(1) missed (exit $$$$(cat $(2)/status))"; exit 1; \
 	fi
-	@$(GATING_TIMEOUT) $(RTL_SIMULATE) --top acc_slice_tb $(GATING_BENCH_FILES) $(LP_ICG_MODEL) $(MACRO_MODEL) \
+	@$(GATING_TIMEOUT) $(RTL_SIMULATE) --top $(GATING_CASE_BENCH_$(GATING_CASE_TEST_$(1))) \
+	  $(GATING_BENCH_FILES) tests/gating/gating_scan_bench.sv $(LP_ICG_MODEL) $(MACRO_MODEL) \
 	  $(addprefix $(2)/,$(LP_RTL_FILES)) +test=$(GATING_CASE_TEST_$(1)) > $(2)/bench.log 2>&1; \
 	echo "bench alone on $(1) (exit $$$$?): $$$$(tail -1 $(2)/bench.log)"
 endef
