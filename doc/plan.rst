@@ -687,7 +687,9 @@ slew against the 320 ps limit.
 
 Checks. The equivalence check proves the placed netlist equal to the thrice-patched RTL. The locked testbench runs on
 that RTL and on the netlists (sign-off's bench and gate simulation), and ``bf16_zero`` on the RTL and both netlists
-(``make lp-function``). The gating check (``make lp-gating-check``, ``tests/README.rst``) holds every SRAM clock pin
-and every register-bank gate to pulse only in a cycle whose enable is set, or with ``scan_en`` high, and is seen to
-fail on a read gate tied on and on the two mutants that sign-off's bench leaves alive. The own checks of 1.4 (scan
-shift, four-state reset, floorplan, Vt, clock slew, spares) run on both layouts.
+(``make lp-function``). The gating check (``make lp-gating-check``, ``tests/README.rst``) holds every SRAM clock pin and
+every register-bank gate to pulse exactly in the cycles whose enable is set or that have ``scan_en`` high. It runs the
+workload, random and reset tests of the locked testbench, and a scan run of its own that holds ``scan_en`` high for 885
+cycles. It is seen to fail on a read gate tied on, on a read gate whose test enable is tied low, and on the two mutants
+that sign-off's bench leaves alive. The own checks of 1.4 (scan shift, four-state reset, floorplan, Vt, clock slew,
+spares) run on both layouts.

@@ -49,9 +49,13 @@ port, which the model writer times at the Liberty's top input slew, and a root b
 The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data paths kept
 at their Vt (run r38).
 
+Added since run r39: the SRAM path margins are an own check (``make lp-sram-margins``), and the gating check has a
+scan run in which every SRAM clock pin and every register-bank gate must pulse in each of 885 cycles with ``scan_en``
+high. A planted read gate with its test enable tied low fails it.
+
 Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its
-clock power inside the macro, so the gain on silicon would be smaller. The gating check never raises ``scan_en`` and
-runs without delays. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5 only,
+clock power inside the macro, so the gain on silicon would be smaller. The gating check runs without delays, and its
+scan run shifts zeros in one long shift with no capture cycles. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5 only,
 so the released recoveries are unchanged. The guard bands act only in the flow and the Vt recovery, and the SRAM path
 margins are checked on the routed layouts (``make lp-sram-margins``). As in release 1.4, DRC is sampled.
 

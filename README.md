@@ -145,11 +145,16 @@ Open in release 1.5 (run r38): `tb/pending` holds one row, and every own target 
   and enable setup at SS 168.5 against 145.5 ps, write hold at FF 38.2 against 19.2 ps, read data hold at FF 174.2
   against 159.0 ps), through the pin aim, guard bands in the flow and the Vt recovery (`flow/lp/sram_margins.sdc`)
   and read data paths kept at their Vt.
+- Added since run r39: the SRAM path margins are an own check of `make signoff` (`make lp-sram-margins`), which fails
+  a class 0.1 ps below release 1.4's. The gating check gained a scan run that holds `scan_en` high for 885 cycles,
+  in which all sixteen SRAM clock pins and all 108 register-bank gates must pulse in every cycle, on the RTL and the
+  Vt recovery's netlist. It fails on a planted read gate whose test enable is tied low.
 - Known and left: the guard bands on the SRAM paths act only in the flow and the Vt recovery, and the SRAM path
   margins are checked on the routed layouts afterwards (`make lp-sram-margins`). The power figures and so the saving
   rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on
-  silicon the gain would be smaller. The gating check never drives `scan_en` high and runs without delays. The Vt recovery keeps the
-  scan enable tree and the read data paths at their Vt in release 1.5 only. As before, DRC is sampled.
+  silicon the gain would be smaller. The gating check runs without delays, and its scan run shifts zeros in one long
+  shift with no capture cycles. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in
+  release 1.5 only. As before, DRC is sampled.
 
 ## Documents
 
