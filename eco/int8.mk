@@ -30,8 +30,11 @@ signoff-function-int8: $(INT8_SRC)/applied
 	signoff run signoff/acc_slice_eco_int8.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff/function_int8
 
-# Synthesis of the patched RTL, for the equivalence of sign-off
-$(INT8_DIR)/synth/acc_slice.v: $(INT8_SRC)/applied $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+# Synthesis of the patched RTL, for the equivalence of sign-off. It follows the content of its sources, since the
+# copy is remade whenever a test file changes.
+STAMP_SOURCES_int8_reference = $(INT8_RTL) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+$(STAMPS)/int8_reference.sha256: $(INT8_SRC)/applied
+$(INT8_DIR)/synth/acc_slice.v: $(STAMPS)/int8_reference.sha256
 	$(call synthesize,$(INT8_DIR)/synth,$(INT8_RTL))
 
 # Reference model of the patched copy against its vectors

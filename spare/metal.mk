@@ -20,8 +20,10 @@ METAL_LANES := 0 1 2 3
 metal: $(METAL_DIR)/final.def $(METAL_DIR)/final.v $(METAL_DIR)/final.spef $(METAL_DIR)/final.gds \
 	$(METAL_DIR)/routed.png $(METAL_DIR)/wires.txt $(METAL_DIR)/timing.txt
 
-# Synthesis of the twice-patched RTL: sign-off's reference for equivalence, and the proof's hints
-$(METAL_DIR)/synth/acc_slice.v: $(METAL_RTL) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+# Synthesis of the twice-patched RTL: sign-off's reference for equivalence, and the proof's hints. It follows the
+# content of its sources, since the copy is remade whenever a test file changes.
+STAMP_SOURCES_metal_reference = $(METAL_RTL) $(SDC_FUNC) tools/synth.tcl flow/cells.mk
+$(METAL_DIR)/synth/acc_slice.v: $(STAMPS)/metal_reference.sha256
 	@test -n "$(METAL_RTL)" || { echo "metal ECO: METAL_RTL is not set"; exit 1; }
 	$(call synthesize,$(METAL_DIR)/synth,$(METAL_RTL))
 
