@@ -37,8 +37,8 @@ SRAM path class keeps at least release 1.4's margin after the Vt recovery. The g
 pin and every register-bank clock gate to pulse only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
 ``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations, and ``make signoff`` from a clean checkout
-rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.5
-and the released-layout reference check, and exited 0 (run r39).
+rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.5 and
+the released-layout reference check, and exited 0 (run r39, and run r40 with the checks added below).
 
 Open in release 1.5: ``tb/pending`` holds one row. Sign-off's mutant that holds one register-bank gate's test enable
 high survives the locked testbench, since it changes only power. The gating check kills it, and kills the unreset
@@ -49,7 +49,7 @@ port, which the model writer times at the Liberty's top input slew, and a root b
 The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data paths kept
 at their Vt (run r38).
 
-Added since run r39: the SRAM path margins are an own check (``make lp-sram-margins``), and the gating check has a
+Added in run r40: the SRAM path margins are an own check (``make lp-sram-margins``), and the gating check has a
 scan run in which every SRAM clock pin and every register-bank gate must pulse in each of 885 cycles with ``scan_en``
 high. A planted read gate with its test enable tied low fails it.
 

@@ -14,7 +14,8 @@ recovery, which sign-off failed on scan enable slew until the recovery kept that
 recovery), a trial with the SRAM pins aimed 20 ps later whose recovery stopped short (the row gives its closed layout
 after routing), and the released layout with its Vt recovery, and r37 holds release 1.5's runs. Row r38 is release
 1.5 with a root clock buffer, finer SRAM pin aims and guard bands that keep release 1.4's SRAM path margins (its Vt
-recovery; the closed layout meets +24.2 ps), and r39 holds its clean run. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
+recovery; the closed layout meets +24.2 ps), r39 holds its clean run, and r40 a clean run with the SRAM margin check
+and the gating check's scan run. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
 placed), the closed base and the base, which share one record, the one-lane trial of the metal-only ECO and the
 metal revision, and r33 holds release 1.4's runs. Their figures are sign-off's, except r28 (placed) and r31 (the
 flow's own timing, not signed off).
@@ -57,4 +58,5 @@ r36  ac831ac         ECO        +12.4      0          +5.6       2         0    
 r37  7212c23         release    +12.4      0          +5.6       2         0        5,214        r37_release_1_5.rst
 r38  217af57         ECO        +11.8      0          +7.4       2         0        5,238        r38_lp_margins.rst
 r39  433ff53         release    +11.8      0          +7.4       2         0        5,238        r39_release_1_5.rst
+r40  e9fc53c         release    +11.8      0          +7.4       2         0        5,238        r40_release_checks.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

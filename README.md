@@ -103,7 +103,10 @@ acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of com
 layouts byte for byte and their views in 177 minutes, gave all thirteen `SIGNOFF PASS` lines, passed every own check
 of releases 1.0 to 1.5 (release 1.5's views, equivalence, function and gating checks included), found releases 1.0 to
 1.4 equal to their committed reference and exited 0. The earlier run r37 had exited 2 on the views check's minimum
-period. `doc/release.rst` says what 1.0 to 1.5 contain.
+period. After the SRAM margin check and the gating check's scan run were added, `make signoff` in a fresh clone of
+commit `e9fc53c` (run r40, `runs/r40_release_checks.rst`) passed again in 153 minutes with the same thirteen
+`SIGNOFF PASS` lines, every own check including the new ones, the reference check and byte-identical DEFs, and
+exited 0. `doc/release.rst` says what 1.0 to 1.5 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
@@ -145,7 +148,7 @@ Open in release 1.5 (run r38): `tb/pending` holds one row, and every own target 
   and enable setup at SS 168.5 against 145.5 ps, write hold at FF 38.2 against 19.2 ps, read data hold at FF 174.2
   against 159.0 ps), through the pin aim, guard bands in the flow and the Vt recovery (`flow/lp/sram_margins.sdc`)
   and read data paths kept at their Vt.
-- Added since run r39: the SRAM path margins are an own check of `make signoff` (`make lp-sram-margins`), which fails
+- Added in run r40: the SRAM path margins are an own check of `make signoff` (`make lp-sram-margins`), which fails
   a class 0.1 ps below release 1.4's. The gating check gained a scan run that holds `scan_en` high for 885 cycles,
   in which all sixteen SRAM clock pins and all 108 register-bank gates must pulse in every cycle, on the RTL and the
   Vt recovery's netlist. It fails on a planted read gate whose test enable is tied low.
