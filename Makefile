@@ -267,7 +267,8 @@ signoff-compact:
 	$(MAKE) --no-print-directory lp-eco-checks || status=1; \
 	$(MAKE) --no-print-directory -j 3 lp-sram-margins || status=1; \
 	$(MAKE) --no-print-directory test-lp-sram-margins || status=1; \
-	$(MAKE) --no-print-directory lp-equivalence lp-function lp-gating-check test-lp-gating-check || status=1; \
+	$(MAKE) --no-print-directory lp-equivalence lp-function lp-gating-check test-lp-gating-check \
+	  test-lp-gating-check-netlist || status=1; \
 	signoff run signoff/acc_slice_compact_lp_ir.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_IR_OUT) || status=1; \
 	exit $$status
 

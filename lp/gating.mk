@@ -63,6 +63,31 @@ lp-gating-check-netlist: $(LP_SOURCE)/applied $(GATING_BENCH) $(GATE_MODELS)
 	  $(call judge_gating,$(GATING_DIR)/netlist/$$test,the netlist with $$test,$(GATING_NETLIST_GATES)); \
 	done
 
+# Planted case on the netlist: the test enable of one macro's read gate is tied low in a copy, and the scan run must
+# fail on that pin alone. The edit must hit exactly one pin, or the case cannot run.
+GATING_NETLIST_CASE := $(GATING_DIR)/netlist_read_gate_test_enable_low
+GATING_NETLIST_CASE_GATE := u_sram_b0_m0.u_read_gate.u_icg
+
+.PHONY: test-lp-gating-check-netlist
+test-lp-gating-check-netlist: $(LP_SOURCE)/applied $(GATING_BENCH) $(GATE_MODELS)
+	@test -f $(GATING_NETLIST) || { echo "gating check: $(GATING_NETLIST) is missing"; exit 1; }
+	rm -rf $(GATING_NETLIST_CASE)
+	mkdir -p $(GATING_NETLIST_CASE)
+	sed '/\\$(subst .,\.,$(GATING_NETLIST_CASE_GATE)) /,/;/ s/\.SE([^)]*)/.SE(1'"'"'b0)/' $(GATING_NETLIST) \
+	  > $(GATING_NETLIST_CASE)/final.v
+	@edits=$$(diff $(GATING_NETLIST) $(GATING_NETLIST_CASE)/final.v | grep -c "^> .*\.SE(1'b0)"); \
+	test "$$edits" = 1 || { echo "gating check: the netlist case tied $$edits test enables, expected 1"; exit 1; }
+	@$(call run_gating,$(GATING_NETLIST_CASE),$(GATE_SIMULATE) -D GATING_NETLIST,$(GATING_NETLIST_CASE)/final.v \
+	  $(GATE_MODELS),scan); \
+	fails=$$(grep -E ': [0-9]+ enabled cycles, .* FAIL$$' $(GATING_NETLIST_CASE)/sim.log | sed 's/: .*//' | paste -sd '|'); \
+	if [ "$$(cat $(GATING_NETLIST_CASE)/status)" != 0 ] && grep -q "^GATING FAIL [1-9]" $(GATING_NETLIST_CASE)/sim.log \
+	  && [ "$$fails" = "u_sram_b0_m0 rclk" ]; then \
+	  grep -E ' FAIL$$|^register-bank gates: |^GATING' $(GATING_NETLIST_CASE)/sim.log; \
+	  echo "gating check: netlist with $(GATING_NETLIST_CASE_GATE) test enable low caught"; \
+	else \
+	  tail -30 $(GATING_NETLIST_CASE)/sim.log; echo "gating check: netlist case missed (failing: $${fails:-none})"; exit 1; \
+	fi
+
 # Planted cases, each a patch in tests/cases/lp with its test and the summary lines that must fail, and no others.
 # read_gate_tied_on ties the read gate of acc_sram on. The other two are sign-off's surviving mutants: the one-cycle
 # reset of the reset run leaves the unreset x1_valid unknown, and the unknown reaches every write enable, while the

@@ -82,7 +82,9 @@ Not run or not covered
 ----------------------
 
 The scan run shifts zeros in one long shift and runs no capture cycles. Its shift count is fixed at 885 from the
-present netlist's chains. The netlist's scan-enable planted case (a read gate's ``SE`` tied low in the Vt recovery's
-netlist) was run by hand once, and it failed on that one pin. It is not part of the recipe. ``signoff run --release``
+present netlist's chains. A planted case on the netlist (a read gate's ``SE`` tied low in a copy of the Vt recovery's
+netlist) was run by hand during this work, and it failed on that one pin. It was made a target of ``make signoff``
+after this run (``test-lp-gating-check-netlist``) and run in the project's build, where it failed as planned on
+``u_sram_b0_m0 rclk`` alone (``887 enabled cycles, 746 pulses, 142 errors``). No clean run has covered it yet. ``signoff run --release``
 was not repeated, since the layouts, ``tb/pending`` and the sign-off files are those of run r39. The sampled DRC was
 not run with further seeds.

@@ -227,7 +227,7 @@ simulation and equivalence tools listed in `tools/README.rst`.
 | `make spare-metal-trial`, `spare-metal-stage`, `spare-maps` | the one-lane trial, the slack of the candidate stages, and the spare maps |
 | `make lp-route`, `lp-eco` | release 1.5's closed layout and its Vt recovery in `build/lp` |
 | `make lp-closed-checks`, `lp-eco-checks` | the release 1.4 own checks and the spare check on both release 1.5 layouts, and the Vt recovery's views, footprint and LEF comparison with release 1.3 |
-| `make lp-equivalence`, `lp-function`, `lp-gating-check`, `test-lp-gating-check` | equivalence of the placed netlist with the thrice-patched RTL, `bf16_zero` on the RTL and both netlists, the gating check and its bad cases |
+| `make lp-equivalence`, `lp-function`, `lp-gating-check`, `test-lp-gating-check`, `test-lp-gating-check-netlist` | equivalence of the placed netlist with the thrice-patched RTL, `bf16_zero` on the RTL and both netlists, the gating check and its bad cases on the RTL and the netlist |
 | `make lp-macro-pins`, `lp-pictures` | SRAM clock arrival and SRAM path slack on both layouts and release 1.4's base, and the pictures |
 | `make lp-sram-margins`, `test-lp-sram-margins` | the worst slack of each SRAM path class on both layouts against release 1.4's base, and its planted cases |
 | `make released-reference-check` | the released layouts (1.0 to 1.4) against `released/layouts.txt`, with its moved-pin case in `test-released-reference-check` |
