@@ -5,15 +5,15 @@ These runs took the placed design of r01 through the clock tree, repair at both 
 (``make route-views THREADS=8``, about a minute and a half from placement). r02 to r05 used the RTL before commit
 ``bc6a49d``, r06 and r07 the RTL of that commit. Figures are from the flow's own timing after extraction.
 
-======  ========  ======================  =====  ===================  ==========  ============================
-Run     Stage     WNS / TNS / hold (ps)   DRC    Cells, area (um2)    Hold cells  SS insertion, skew (ps)
-======  ========  ======================  =====  ===================  ==========  ============================
-r02     routed    not timed               474    not counted          4,230       not measured
-r03     GDS       +31.9 / 0 / +4.3        0      33,906, 5,176        not counted 195 / 210 / 219, 23.8
-r04     GDS       +52.0 / 0 / +5.7        0      33,884, 5,179        not counted 169 / 201 / 223, 53.5
-r05     GDS       +41.6 / 0 / +6.0        0      33,887, 5,179        4,487       207 / 220 / 231, 23.7
-r07     GDS       +20.5 / 0 / +4.3        0      33,148, 5,128        3,748       206 / 219 / 229, 23.8
-======  ========  ======================  =====  ===================  ==========  ============================
+======  ========  ======================  =====  ===================  ============  ============================
+Run     Stage     WNS / TNS / hold (ps)   DRC    Cells, area (um2)    Hold cells    SS insertion, skew (ps)
+======  ========  ======================  =====  ===================  ============  ============================
+r02     routed    not timed               474    not counted          4,230         not measured
+r03     GDS       +31.9 / 0 / +4.3        0      33,906, 5,176        not counted   195 / 210 / 219, 23.8
+r04     GDS       +52.0 / 0 / +5.7        0      33,884, 5,179        not counted   169 / 201 / 223, 53.5
+r05     GDS       +41.6 / 0 / +6.0        0      33,887, 5,179        4,487         207 / 220 / 231, 23.7
+r07     GDS       +20.5 / 0 / +4.3        0      33,148, 5,128        3,748         206 / 219 / 229, 23.8
+======  ========  ======================  =====  ===================  ============  ============================
 
 Our own trunk came first: a root buffer in the westmost channel drove eight tap buffers, one north and one south of
 each macro pair, and the tree builder ran on the eight tap nets and the 108 gated nets. Each net got a tree of its own

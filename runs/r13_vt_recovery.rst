@@ -73,7 +73,7 @@ From the ECO's sessions on the flow's extraction (``build/eco/timing.txt``):
 
 ======  =====  ==============  ==============  ============
 Corner  Mode   Setup WNS (ps)  Hold WNS (ps)   Slew or cap
-                before / after  before / after  violations
+               before / after  before / after  violations
 ======  =====  ==============  ==============  ============
 SS      func   11.1 / 9.5      16.1 / 20.2     0 / 0
 SS      shift  5,424 / 5,379   16.1 / 20.2     0 / 0
@@ -117,17 +117,17 @@ The views are built from the ECO database (``make eco-views``). Each corner's mo
 own, and its delay arcs carry the derate of that corner's analysis (run r13, ``build/eco/views/arcs_*.txt``). The model
 and the block's own timing, rising edges, in ps from the clock edge at ``clk``:
 
-=================  ===============  ===============  ===============
-Arc                SS model/block   TT model/block   FF model/block
-=================  ===============  ===============  ===============
-arr_stall late     297.4 / 297.4    219.2 / 218.9    174.1 / 173.9
-arr_stall early    254.4 / 254.4    188.0 / 188.0    149.9 / 149.9
-cmd_ready late     453.5 / 453.5    312.6 / 312.3    234.1 / 234.0
-drain_valid late   472.2 / 472.2    327.2 / 326.9    244.1 / 243.9
-drain_data[0] late 404.9 / 404.8    280.6 / 280.5    211.4 / 211.3
-arr_data[0] setup  297.9 / 297.9    192.0 / 192.0    137.6 / 137.6
-arr_data[0] hold   -181.2 / -181.2  -113.4 / -113.4  -75.8 / -75.8
-=================  ===============  ===============  ===============
+===================  ===============  ===============  ===============
+Arc                  SS model/block   TT model/block   FF model/block
+===================  ===============  ===============  ===============
+arr_stall late       297.4 / 297.4    219.2 / 218.9    174.1 / 173.9
+arr_stall early      254.4 / 254.4    188.0 / 188.0    149.9 / 149.9
+cmd_ready late       453.5 / 453.5    312.6 / 312.3    234.1 / 234.0
+drain_valid late     472.2 / 472.2    327.2 / 326.9    244.1 / 243.9
+drain_data[0] late   404.9 / 404.8    280.6 / 280.5    211.4 / 211.3
+arr_data[0] setup    297.9 / 297.9    192.0 / 192.0    137.6 / 137.6
+arr_data[0] hold     -181.2 / -181.2  -113.4 / -113.4  -75.8 / -75.8
+===================  ===============  ===============  ===============
 
 The views check holds all 1,556 arcs of each model to 2% or 2 ps; the largest difference was 1.1 ps (``scan_out[4]``
 at SS). Before this release the models left the derate off their clock-to-output arcs, which the check now catches
