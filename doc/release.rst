@@ -51,7 +51,7 @@ at their Vt (run r38).
 
 Added in run r40: the SRAM path margins are an own check (``make lp-sram-margins``), and the gating check has a
 scan run in which every SRAM clock pin and every register-bank gate must pulse in each of 885 cycles with ``scan_en``
-high. A planted read gate with its test enable tied low fails it.
+high. Read gates with their test enable tied low fail it, in the RTL and in a copy of the netlist.
 
 Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its
 clock power inside the macro, so the gain on silicon would be smaller. The gating check runs without delays, and its

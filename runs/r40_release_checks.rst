@@ -75,8 +75,9 @@ build from run r39, and so are release 1.5's LEF and slow Liberty view.
 CI
 --
 
-``.ci/run`` in another fresh clone of ``e9fc53c``, with an empty ``HOME``, passed in 16.7 minutes. Its release 1.5
-stream now runs the scan run on the RTL and the fourth planted case too.
+``.ci/run`` in another fresh clone of ``e9fc53c``, with an empty ``HOME``, passed in 16.7 minutes, and in a fresh
+clone of ``7ad8333`` in 15.2 minutes. Its release 1.5 stream now runs the scan run on the RTL and the fourth planted
+case too. The planted netlist case needs the Vt recovery's netlist, so it is not part of CI.
 
 Not run or not covered
 ----------------------
@@ -84,7 +85,14 @@ Not run or not covered
 The scan run shifts zeros in one long shift and runs no capture cycles. Its shift count is fixed at 885 from the
 present netlist's chains. A planted case on the netlist (a read gate's ``SE`` tied low in a copy of the Vt recovery's
 netlist) was run by hand during this work, and it failed on that one pin. It was made a target of ``make signoff``
-after this run (``test-lp-gating-check-netlist``) and run in the project's build, where it failed as planned on
-``u_sram_b0_m0 rclk`` alone (``887 enabled cycles, 746 pulses, 142 errors``). No clean run has covered it yet. ``signoff run --release``
+after this run (``test-lp-gating-check-netlist``). In the clean run's build, brought to commit ``7ad8333``,
+``make lp-gating-check test-lp-gating-check test-lp-gating-check-netlist`` passed all eight runs and caught all five
+cases in 23 seconds, the new one on ``u_sram_b0_m0 rclk`` alone (``887 enabled cycles, 746 pulses, 142 errors``).
+No whole clean run has covered that commit.
+
+A widening of the vectors table in ``tests/README.rst``, made after this run so that the table renders, stopped the
+locked INT8 patch from applying (it edits that table), and the source copy failed at once. The table went back to its
+committed form in ``7ad8333``, so it still does not render as a table. The other rendering fixes (the gating cases
+table and two tables of older records) touch nothing that a patch edits. ``signoff run --release``
 was not repeated, since the layouts, ``tb/pending`` and the sign-off files are those of run r39. The sampled DRC was
 not run with further seeds.

@@ -106,7 +106,7 @@ of releases 1.0 to 1.5 (release 1.5's views, equivalence, function and gating ch
 period. After the SRAM margin check and the gating check's scan run were added, `make signoff` in a fresh clone of
 commit `e9fc53c` (run r40, `runs/r40_release_checks.rst`) passed again in 153 minutes with the same thirteen
 `SIGNOFF PASS` lines, every own check including the new ones, the reference check and byte-identical DEFs, and
-exited 0. `doc/release.rst` says what 1.0 to 1.5 contain.
+exited 0. The gating check's planted netlist case came after that run, and it was caught in the run's build. `doc/release.rst` says what 1.0 to 1.5 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
@@ -151,7 +151,8 @@ Open in release 1.5 (run r38): `tb/pending` holds one row, and every own target 
 - Added in run r40: the SRAM path margins are an own check of `make signoff` (`make lp-sram-margins`), which fails
   a class 0.1 ps below release 1.4's. The gating check gained a scan run that holds `scan_en` high for 885 cycles,
   in which all sixteen SRAM clock pins and all 108 register-bank gates must pulse in every cycle, on the RTL and the
-  Vt recovery's netlist. It fails on a planted read gate whose test enable is tied low.
+  Vt recovery's netlist. It fails on read gates whose test enable is tied low, in the RTL (all eight read pins) and
+  in a copy of the netlist (that one pin).
 - Known and left: the guard bands on the SRAM paths act only in the flow and the Vt recovery, and the SRAM path
   margins are checked on the routed layouts afterwards (`make lp-sram-margins`). The power figures and so the saving
   rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its clock power inside the macro, so on
