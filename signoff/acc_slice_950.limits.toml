@@ -86,6 +86,11 @@ max = 0
 figure = "bench_drain_cycles"
 max = 256
 
+# Back-to-back two-pass tiles of 3, 4 and 5 rows: the array runs unstalled at two or more passes per tile
+[[goal]]
+figure = "bench_small_tile_stall_cycles"
+max = 0
+
 # Same footprint as the 850 MHz grade: 159.84 x 79.92 um die
 [[goal]]
 figure = "die_area_um2"

@@ -86,6 +86,11 @@ max = 0
 figure = "bench_drain_cycles"
 max = 256
 
+# Back-to-back two-pass tiles of 3, 4 and 5 rows: the array runs unstalled at two or more passes per tile
+[[goal]]
+figure = "bench_small_tile_stall_cycles"
+max = 0
+
 # Compact outline: a 2:1 die for 65% starting utilization
 [[goal]]
 figure = "die_area_um2"
