@@ -4,7 +4,7 @@
 
 LP_DIR := $(BUILD)/lp
 LP_SOURCE := $(LP_DIR)/src
-LP_PATCH := eco/sram_clock_gate.patch
+LP_PATCHES := eco/sram_clock_gate.patch eco/drain_row_wait.patch
 LP_SETTINGS := flow/lp/config.mk
 LP_RTL_FILES = $(sort $(RTL_FILES) rtl/acc_macro_clock_gate.sv)
 LP_RTL = $(addprefix $(LP_SOURCE)/,$(LP_RTL_FILES))
@@ -37,13 +37,14 @@ $(LP_DIR)/eco_settings.txt: FORCE
 	@echo "$(LP_ECO_SETTINGS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Sources: the metal revision's twice-patched RTL, testbench and tests, with the clock gate patch on top
-STAMP_SOURCES_lp_source = $(LP_PATCH)
+# Sources: the metal revision's twice-patched RTL, testbench and tests, with the clock gate patch on top and then
+# the drain's per-row read wait, which lets back-to-back two-pass tiles of every size run unstalled
+STAMP_SOURCES_lp_source = $(LP_PATCHES)
 $(LP_SOURCE)/applied: $(STAMPS)/lp_source.sha256 $(METAL_SOURCE)/applied
 	rm -rf $(LP_SOURCE)
 	mkdir -p $(LP_SOURCE)
 	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(METAL_SOURCE)/tests $(LP_SOURCE)/
-	patch -d $(LP_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(LP_PATCH)
+	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
 .PHONY: lp-source lp-synth lp-place lp-route lp-ci-flow lp-eco
