@@ -199,3 +199,6 @@ lp-pictures: $(LP_SOURCE)/applied
 
 # Gating check of the SRAM clock pins
 include lp/gating.mk
+
+# Throughput of back-to-back tiles at every legal size
+include tests/throughput/throughput.mk
