@@ -268,7 +268,7 @@ signoff-compact:
 	$(MAKE) --no-print-directory -j 3 lp-sram-margins || status=1; \
 	$(MAKE) --no-print-directory test-lp-sram-margins || status=1; \
 	$(MAKE) --no-print-directory lp-equivalence lp-function lp-gating-check test-lp-gating-check \
-	  test-lp-gating-check-netlist || status=1; \
+	  test-lp-gating-check-netlist lp-tile-sweep lp-tile-sweep-netlist test-lp-tile-sweep || status=1; \
 	signoff run signoff/acc_slice_compact_lp_ir.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_IR_OUT) || status=1; \
 	exit $$status
 

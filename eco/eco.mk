@@ -29,7 +29,17 @@ eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/fi
 # chosen again when the rules change
 ECO_SETTINGS_FILE ?=
 
-$(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $(ECO_SETTINGS_FILE) $(ECO_EXTRA_SDC)
+# Where a build sets ECO_HOLD_GUARD to 1 (release 1.5), the slow corner's swaps are then timed for hold at the fast
+# corner, in each mode in a session of its own, and every hold path that they leave below the closed layout's worst
+# hold takes back the swaps of its cells (eco/vt_hold_guard.tcl). Other builds take the slow corner's swaps as they are.
+ECO_HOLD_GUARD ?=
+ifeq ($(ECO_HOLD_GUARD),1)
+ECO_SETUP_SWAPS := $(ECO_DIR)/swaps_setup.txt
+else
+ECO_SETUP_SWAPS := $(ECO_DIR)/swaps.txt
+endif
+
+$(ECO_SETUP_SWAPS): $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $(ECO_SETTINGS_FILE) $(ECO_EXTRA_SDC)
 	@mkdir -p $(@D)
 	LIBS="$(SLOW_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_FUNC) SWAPS=$@.part \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_WNS_LOSS=$(ECO_WNS_LOSS) ECO_SWAP_REGISTERS=$(ECO_SWAP_REGISTERS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
@@ -37,6 +47,22 @@ $(ECO_DIR)/swaps.txt: $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_swap.tcl $
 	  ECO_KEEP_FANOUT_PINS='$(ECO_KEEP_FANOUT_PINS)' $(ECO_SESSION) eco/vt_swap.tcl > $(ECO_DIR)/swap.log 2>&1 || (tail -30 $(ECO_DIR)/swap.log; exit 1)
 	mv $@.part $@
 	grep -E "^(Clock network|Candidates|Swapped|Setup)" $(ECO_DIR)/swap.log
+
+ifeq ($(ECO_HOLD_GUARD),1)
+$(ECO_DIR)/swaps_func.txt: $(ECO_DIR)/swaps_setup.txt $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_FUNC) eco/vt_hold_guard.tcl
+	LIBS="$(FAST_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_FUNC) SWAPS_IN=$< SWAPS=$@.part \
+	  $(ECO_SESSION) eco/vt_hold_guard.tcl > $(ECO_DIR)/hold_guard_func.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/hold_guard_func.log; exit 1)
+	mv $@.part $@
+	grep -E "^(Closed design|Swaps given|Hold)" $(ECO_DIR)/hold_guard_func.log
+
+$(ECO_DIR)/swaps.txt: $(ECO_DIR)/swaps_func.txt $(CLOSED_ODB) $(CLOSED_SPEF) $(SDC_SHIFT) eco/vt_hold_guard.tcl
+	LIBS="$(FAST_LIBS)" ODB=$(CLOSED_ODB) SPEF=$(CLOSED_SPEF) SDC=$(SDC_SHIFT) SWAPS_IN=$< SWAPS=$@.part \
+	  $(ECO_SESSION) eco/vt_hold_guard.tcl > $(ECO_DIR)/hold_guard_shift.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/hold_guard_shift.log; exit 1)
+	mv $@.part $@
+	grep -E "^(Closed design|Swaps given|Hold)" $(ECO_DIR)/hold_guard_shift.log
+endif
 
 # Timing before and after the swaps, each corner and mode in a session of its own
 ECO_CORNERS := ss tt ff

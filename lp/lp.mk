@@ -25,13 +25,13 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL)" XCH
 	FLOORPLAN_SETTINGS=$(LP_SETTINGS) FLOORPLAN_TARGET=$(COMPACT_UTILIZATION) \
 	ECO_WNS_LOSS=$(COMPACT_ECO_WNS_LOSS) ECO_SETTINGS_FILE=$(LP_DIR)/eco_settings.txt ECO_KEEP_NAMES='^spare_' \
 	ECO_KEEP_SCAN_ENABLE=1 ECO_EXTRA_SDC=$(LP_MARGINS_SDC) ECO_KEEP_FANOUT_PINS='$(LP_READ_DATA_PINS)' \
-	FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
+	ECO_HOLD_GUARD=1 FOOTPRINT_LEF=$(RELEASE_1_3_LEF)
 
-# Vt recovery rules, those of release 1.4, with the scan enable tree and the SRAM read data paths kept at their Vt
-# and the SRAM pins' guard bands
+# Vt recovery rules, those of release 1.4, with the scan enable tree and the SRAM read data paths kept at their Vt,
+# the SRAM pins' guard bands, and the hold guard at the fast corner
 LP_READ_DATA_PINS := u_sram_*.u_macro/rdata_out*
 LP_ECO_SETTINGS := $(SPARE_ECO_SETTINGS) ECO_KEEP_SCAN_ENABLE=1 ECO_EXTRA_SDC=$(LP_MARGINS_SDC) \
-	ECO_KEEP_FANOUT_PINS=$(LP_READ_DATA_PINS)
+	ECO_KEEP_FANOUT_PINS=$(LP_READ_DATA_PINS) ECO_HOLD_GUARD=1
 $(LP_DIR)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(LP_ECO_SETTINGS)" > $@.new
@@ -91,11 +91,11 @@ lp-eco-checks: $(LP_SOURCE)/applied $(LP_DIR)/eco_settings.txt $(SPARE_KEEPOUT)
 	  || status=1; \
 	exit $$status
 
-# The placed netlist against the thrice-patched RTL
+# The placed netlist against the four times patched RTL
 lp-equivalence: $(LP_SOURCE)/applied
 	+$(LP_MAKE) equivalence
 
-# BF16 zero test on the thrice-patched RTL, on the closed netlist and on the base's netlist. The locked testbench's
+# BF16 zero test on the four times patched RTL, on the closed netlist and on the base's netlist. The locked testbench's
 # other runs are sign-off's bench and gate simulation.
 LP_BENCH_FILES := $(addprefix $(LP_SOURCE)/,$(INT8_BENCH_FILES))
 LP_FUNCTION_DIR := $(LP_DIR)/checks/function
@@ -114,15 +114,15 @@ lp-function: $(LP_SOURCE)/applied $(GATE_MODELS)
 	  else tail -5 $(LP_FUNCTION_DIR)/$$run.log; echo "BF16 zero test, $$run: FAIL"; status=1; fi; \
 	done; exit $$status
 
-# Sign-off's function checks on the thrice-patched RTL and the locked testbench
+# Sign-off's function checks on the four times patched RTL and the locked testbench
 .PHONY: signoff-function-lp ci-lp
 signoff-function-lp: $(LP_SOURCE)/applied
 	signoff run signoff/acc_slice_compact_lp.toml --only lock,design,bench,coverage,mutants -j 8 \
 	  --out $(BUILD)/signoff/function_lp
 
-# CI: the flow through placement with its checks, the gating check on the RTL with its bad cases, and the function
-# sign-off
-ci-lp: lp-ci-flow lp-gating-check-rtl test-lp-gating-check signoff-function-lp
+# CI: the flow through placement with its checks, the gating check on the RTL with its bad cases, the tile sweep on
+# the RTL with its planted case, and the function sign-off
+ci-lp: lp-ci-flow lp-gating-check-rtl test-lp-gating-check lp-tile-sweep test-lp-tile-sweep signoff-function-lp
 
 # SRAM clock pins against the register mean, with the slack of the SRAM paths, on both release 1.5 layouts and on
 # release 1.4's base, one corner a session
