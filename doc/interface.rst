@@ -1,8 +1,10 @@
 Accumulator memory slice: interface
 ===================================
 
-This is the interface of release 1.1 and of release 1.2, its 950 MHz grade (see Speed grades). Release 1.1 differs
-from release 1.0 only in SET_MODE bit 2, the INT8 range (see Changes from release 1.0).
+This is the interface of release 1.1 and of the releases built on its function: release 1.2, its 950 MHz grade (see
+Speed grades), releases 1.3 and 1.4, and release 1.5. Where a later release differs, the section says so (Tiles and
+buffers, Drain beats, BF16 zeros, SRAM clocks). Release 1.1 differs from release 1.0 only in SET_MODE bit 2, the INT8 range (see
+Changes from release 1.0).
 
 The slice ``acc_slice`` has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
 Every port is sampled or driven on the rising edge of ``clk``.
@@ -120,17 +122,21 @@ The array is expected to send rows 0 to ``N-1`` in each pass, with ``arr_overwri
 The slice does not check the addresses or the overwrite flag. The tile closes when its last row is admitted.
 
 Each buffer has a tile copy and a drain copy of the configuration.
-A TILE_OPEN is taken when no other tile is waiting to open and its buffer is either free or already draining.
-Taking it copies the staging configuration into the tile copy of its buffer. The tile becomes the open tile
-when it is taken if no tile is open, else in the cycle after the open tile closes.
+A TILE_OPEN is taken when no other tile is waiting to open and the previous tile on its buffer, if any since reset, has
+started to drain or starts to drain in that cycle.
+Taking it copies the staging configuration into the tile copy of its buffer. The tile becomes the open tile, and admits
+rows, from the cycle after its take if no tile is open, else from the cycle after the open tile closes.
 While a TILE_OPEN cannot be taken it waits in the command register and ``cmd_ready`` is low.
 
-A closed tile's buffer starts to drain when the last row of the tile has been written into the buffer and the other
-buffer has no drain reads left to issue. The start copies the tile copy into the drain copy of that buffer.
-The drain reads rows 0 to ``N-1`` in order, one row of all four macros every two cycles, and only while the output queue
-has room for the row's two beats. Each result takes its configuration from the drain copy when it enters its lane,
-and carries it through the lane, so a later drain start never changes a result already in a lane.
-The buffer is free once its drain has issued its last read.
+A closed tile's drain starts in the first cycle after the tile's last row has been written and after the other buffer's
+drain has issued its last read, without waiting for room in the output queue. From release 1.5 it starts in the first
+cycle after the tile closes and after the other buffer's drain has issued its last read, and it reads each row only
+after the row's last write has landed, so a short tile's first rows are read while its last rows are still being added.
+The start copies the tile copy into the drain copy of that buffer.
+The drain reads rows 0 to ``N-1`` in order, one row of all four macros at a time, and only while the output queue has
+room for the row's two beats. Drain reads are at least two cycles apart, across drains too. Each result takes its
+configuration from the drain copy when it enters its lane, and carries it through the lane, so a later drain start
+never changes a result already in a lane.
 
 Drain beats
 ~~~~~~~~~~~
@@ -139,6 +145,8 @@ A row gives two beats. The first holds columns 0, 2, 4 and 6 and the second colu
 with column ``2k`` or ``2k+1`` in lane ``k`` (bits ``16k+15`` to ``16k``).
 Rows leave in order 0 to ``N-1``, and buffers in the order of their tiles.
 A full tile of 128 rows drains in 256 beats. With ``drain_ready`` high the beats of one buffer leave in 256 consecutive cycles.
+From release 1.5, if row 1 or row 2 is admitted in one of the last three cycles up to its tile's close, those beats can
+pause once, for up to three cycles, because the drain may already have read row 0.
 
 Admission
 ---------
@@ -293,6 +301,8 @@ Reset
 If ``rst_n`` is sampled low at the ends of cycles ``a`` to ``b``, then:
 
 * ``arr_stall`` is high, ``cmd_ready`` low and ``drain_valid`` low in cycles ``a+1`` to ``b+3``.
+* In cycle ``a`` the three outputs still show the state before the reset, which at power-up is undefined, so at
+  power-up the sequencer and the sink must not transfer in cycle ``a``.
 * The control registers are cleared at the end of cycle ``b+2``, and the slice works normally from cycle ``b+4``.
 * Rows presented in cycles ``a`` to ``b+3``, rows and beats in flight, held rows and undecoded packets are dropped.
   A beat or packet that transfers in cycle ``a`` itself has transferred, and its effects inside the slice are dropped.
