@@ -1,4 +1,4 @@
-# Clock gating of release 1.5 on the thrice-patched RTL and on the Vt recovery's netlist
+# Clock gating of release 1.5 on the four times patched RTL and on the Vt recovery's netlist
 
 GATING_DIR := $(LP_DIR)/checks/gating
 GATING_BENCH := tests/gating/gating_monitor.sv tests/gating/gating_cell_monitor.sv tests/gating/gating_tb.sv \
