@@ -26,8 +26,11 @@ DR5  serious  An output queue only as deep as the lanes delivers four      Queue
 DR6  serious  A held row of address X leaves the queue late, and the       ``arr_stall`` stays high until the last held row is          ``+test=skid``
               array's next X (legal spacing 3) reaches S1 two cycles       admitted, so any later row is admitted at least three
               later; one add is lost.                                      cycles after every held row.
-DR7  minor    Two-pass tiles of three rows meet interlocks 2 and 3 at some The plan gives the exact stall figures for small tiles.      ``+test=small``
-              tile boundaries for a cycle.                                 The interlocks are left as specified.
+DR7  minor    Two-pass tiles of three rows meet interlocks 2 and 3 at some Releases 1.0 to 1.4 keep the interlocks and the drain start  ``+test=small``,
+              tile boundaries for a cycle, although the row's write would  and miss the throughput target at 3 and 4 rows (plan, Small  ``make lp-tile-sweep``
+              land after the drain's read.                                 tiles). Release 1.5 starts the drain after the tile closes
+                                                                           and reads each row once its last write has landed, so no
+                                                                           legal size stalls.
 DR8  minor    An FP32 overwrite of -0.0 went through the adder and was     The delivered word travels beside the adder and is           ``+test=corners``
               stored as +0.0, and a subnormal was flushed.                 selected at R's input for an overwrite.
 DR9  minor    3 mW per SRAM entered as extra macro power is added to the   No extra macro power is entered. The drop is judged at the   sign-off ``ir`` item

@@ -63,6 +63,13 @@ there, and must be changed to write it as 0 to keep 1.0's results. No status or 
 staging copy, like the other SET_MODE fields. The tile and drain copies are not reset, because every tile loads them
 again (interface specification, sections Packet formats, Reset and Changes from release 1.0).
 
+Throughput. Releases 1.0 to 1.4 miss the requirement that the array runs unstalled at two or more passes per tile:
+with back-to-back two-pass tiles of 3 rows ``arr_stall`` is high for 4 cycles at every second tile boundary, and with
+4 rows for 3 cycles (21 stall cycles in the testbench's small-tile run of eight tiles each of 3, 4 and 5 rows). A
+schedule that packs such tiles loses those cycles. Tiles of 5 rows or more, and tiles of three passes, do not stall
+(the tile sweep of ``tests/README.rst`` on the RTL without release 1.5's drain change). Release 1.5 does not stall at
+any legal size with two or more passes (plan, Small tiles).
+
 Pins and edges
 --------------
 
@@ -293,7 +300,11 @@ port's own enable, and with the function of release 1.4's metal revision in its 
 ``+0``). It is a drop-in for releases 1.3 and 1.4: the abstract is release 1.3's (outline, pins, pin shapes, supply
 pins and obstructions), checked on its GDS against 1.3's obstructions and pins and by comparing the two LEFs, so a
 core that placed 1.3 or 1.4 takes 1.5 unchanged. The ports, packets, latencies, budgets, reset and scan ports are
-those of release 1.4. The gating cannot be seen at the ports (interface specification, section SRAM clocks).
+those of release 1.4. The gating cannot be seen at the ports (interface specification, section SRAM clocks). One
+thing differs at the ports: a drain starts in the cycle after its tile closes and reads each row once its last write
+has landed (interface specification, section Tiles and buffers), so back-to-back tiles of 3 and 4 rows with two
+passes no longer stall the array, and a drain's beats can pause once for up to three cycles when row 1 or 2 comes
+among the last three rows of its tile.
 
 ==================  =====================================  ===================================================
 Views               Database                               Built by
@@ -310,14 +321,14 @@ from release 1.5's netlist.
 Inside, ``clk`` drives one root buffer, as in release 1.4, so the block's timing does not depend on the slew that the
 core brings to ``clk`` beyond that buffer's own delay.
 
-Power at TT on the sustained workload (sign-off, run r38):
+Power at TT on the sustained workload (sign-off, run r41):
 
 ==============================  ============  ============  ==============================
 Figure                          Release 1.4   Release 1.5   64 slices, release 1.5
 ==============================  ============  ============  ==============================
-Slice                           52.14 mW      31.11 mW      1.99 W (3.34 W in release 1.4)
-SRAMs (eight macros)            37.73 mW      16.36 mW      1.05 W
-Standard cells                  14.41 mW      14.75 mW      0.94 W
+Slice                           52.14 mW      31.14 mW      1.99 W (3.34 W in release 1.4)
+SRAMs (eight macros)            37.73 mW      16.41 mW      1.05 W
+Standard cells                  14.41 mW      14.73 mW      0.94 W
 ==============================  ============  ============  ==============================
 
 The SRAM figures, and so the saving, rest on the SRAM's typical-only Liberty, which charges 1.345 pJ on every clock

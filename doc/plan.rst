@@ -26,7 +26,10 @@ Layers                         signals M1 to M7, M8 and M9 power only
 Static IR drop                 3% per rail at 3 mW per SRAM (estimate)
 Vt mix                         SLVT at most 28% of cells, LVT unrestricted
 After the Vt recovery ECO      RVT at least 35% of cells, timing met in every mode and corner
-Throughput                     no stall with back-to-back two-pass tiles of 128 rows, a full buffer drained in 256 cycles
+Throughput                     no stall with back-to-back tiles of one size, 3 to 128 rows per pass, two or more passes,
+                               the first pass as overwrites and ``drain_ready`` high; a full buffer drained in 256
+                               cycles. Releases 1.0 to 1.4 miss the first part at 3 and 4 rows (Small tiles); release
+                               1.5 meets it.
 =============================  =====================================================================
 
 Buffers and memories
@@ -117,17 +120,21 @@ Tile A (buffer 0) has its last row at cycle 255, written at 262, and its drain r
 Tile C, the next tile on buffer 0, starts at cycle 512. Its first pass is overwrites, which need no read, and its row
 ``r`` arrives at ``512 + r``, long after the drain read row ``r`` at ``262 + 2r``. Its second pass starts at cycle 640,
 after the drain's last read. Tile B's drain starts at 518, when B's last row is written and A's drain has issued its
-last read, so the drains keep pace with the tiles and the array never stalls.
+last read, so the drains keep pace with the tiles and the array never stalls. Release 1.5 starts each drain in the
+cycle after its tile closes, so A's drain reads at cycles 257 to 511 and B's from 513.
 
 Small tiles
 ~~~~~~~~~~~
 
 With very small two-pass tiles the drain of a buffer can still be reading when the next tile on that buffer arrives.
 Take back-to-back two-pass tiles of ``N`` rows, rows presented in every cycle the stall allows, the first pass as
-overwrites, and ``drain_ready`` high. If tile ``i`` has its last row admitted in cycle ``c``, its buffer's first drain
-read is issued in cycle ``c+6`` (the first cycle with no row of that buffer left between S2 and W) and row ``r`` is read
-in cycle ``c+6+2r``. Row ``r`` of tile ``i+2`` on the same buffer reaches S1 in cycle ``c+2N+1+r`` and passes interlock
-2 only once the drain has read row ``r``, which holds for every row when ``N`` is 5 or more.
+overwrites, and ``drain_ready`` high. If tile ``i`` has its last row admitted in cycle ``c``, row ``r`` of tile ``i+2``
+on the same buffer reaches S1 in cycle ``c+2N+1+r`` and passes interlock 2 only once the drain has read row ``r``.
+Its second pass, from cycle ``c+3N+1``, passes interlock 3 only after the drain's last read.
+
+Releases 1.0 to 1.4 issue the first drain read in cycle ``c+6``, the first cycle with no row of that buffer left
+between S2 and W, and read row ``r`` in cycle ``c+6+2r``. Interlock 2 then holds rows at 3 and 4 rows per pass, so
+these releases miss the throughput target there:
 
 ====  ===============================================================
 N     Stall cycles at each tile boundary, in steady state
@@ -139,7 +146,19 @@ N     Stall cycles at each tile boundary, in steady state
 
 One blocked cycle costs more than one stall cycle, because ``arr_stall`` stays high until every row held behind the
 blocked one has been admitted. Only every second boundary stalls, because the delay moves the next boundary clear of the
-drain. Interlock 3 never acts in this traffic: the overwrite pass of tile ``i+2`` ends after the drain's last read.
+drain. The testbench's small-tile run (eight tiles each of 3, 4 and 5 rows) gives 21 stall cycles on these releases,
+against the limit of 0.
+
+Release 1.5 (``eco/drain_row_wait.patch``) starts the drain in the cycle after the tile closes and the other buffer's
+drain has issued its last read (``c+3`` at 3 rows, ``c+2`` at 4 and ``c+1`` from 5), and reads each row once no write
+of it is left between S2 and W. The last pass writes row ``r`` at the end of cycle ``c-N+6+r``, so row ``r`` is read in cycle
+``max(c+1+2r, c-N+7+r)``: ``c+4+2r`` at 3 rows, ``c+3+2r`` at 4, ``c+2+2r`` at 5 and ``c+1+2r`` from 6. Each read comes
+before row ``r`` of tile ``i+2`` reaches S1, and the last one, at ``c+2N+2`` at the latest, before its second pass, so
+neither interlock acts at any size from 3 rows, and more passes only add cycles between the tiles. The reads of the
+two buffers' drains stay two cycles apart. The small-tile
+run gives 0 stall cycles, and ``make lp-tile-sweep`` runs every size from 3 to 128 rows at two and three passes on
+the release 1.5 RTL. A read can now wait for a row written late in the last pass, so when row 1 or row 2 is among the
+tile's last three rows admitted, the beats can pause once for up to three cycles (interface specification, Drain beats).
 
 Reset
 -----
@@ -298,7 +317,8 @@ Drain port                         the 850 MHz share 470/1176 of the period: 420
 Footprint                          release 1.1's LEF: size, pins and their shapes, layers, supply pins and
                                    obstructions
 Vt                                 SLVT at most 28% closed, RVT at least 35% after the Vt recovery
-IR drop, layers, throughput        as at 850 MHz (3% per rail, signals on M1 to M7, no stall, 256 cycles)
+IR drop, layers, throughput        as at 850 MHz (3% per rail, signals on M1 to M7, no stall, 256 cycles), with
+                                   release 1.1's stall at 3 and 4 rows (Small tiles)
 =================================  ==========================================================================
 
 Each budget is rounded up, which takes a few picoseconds from the slice's side. Inside the slice the command and
@@ -378,7 +398,8 @@ Clock, budgets, modes              as at 850 MHz: 1.176 ns at SS, array 765 ps f
                                    530 ps, drain 470 ps, reset and scan 530 ps, shift at 100 MHz
 Outline                            2:1, 65% starting utilization within 1%, die at most 10,400 um2
 Vt                                 SLVT at most 28% closed, RVT at least 35% after the Vt recovery
-IR drop, layers, throughput        3% per rail, signals on M1 to M7, no stall, 256 cycles
+IR drop, layers, throughput        3% per rail, signals on M1 to M7, no stall, 256 cycles, with release 1.1's stall
+                                   at 3 and 4 rows (Small tiles)
 =================================  ==========================================================================
 
 Size. The first synthesis of the patched RTL at 1.176 ns (``make compact-synth``) gives 27,521 cells (27,513 by
@@ -637,6 +658,12 @@ the sixteen gates. The gating check counts exactly 768 enabled cycles and 768 pu
 The figure rests on the SRAM's typical-only Liberty, so it is an estimate. A compiled SRAM saves part of its clock
 power inside the macro when it is not enabled, so on silicon the gain would be smaller than the model shows.
 
+Throughput. ``eco/drain_row_wait.patch``, applied after the clock gate patch, lets the drain start in the cycle after
+its tile closes and read each row once no write of it is left between S2 and W, so back-to-back tiles of every size
+from 3 rows run unstalled at two or more passes (Small tiles). ``acc_control`` keeps the rows of S2 to X3 beside their
+valid and buffer bits, and registers whether one of the rows in S1 to X3 is the engine's row and buffer of the next
+cycle, so the read enable and the read address select gain one gate input and no compare.
+
 Clock plan (design review K1). The released hooks take only macro pins that sit on ``clk`` off the tree, and with the
 gates inside the wrapper no macro pin does, so the tree builder would balance the gates like registers and each macro
 pin would land a gate delay after the register mean. ``flow/lp/pre_cts.tcl`` takes the sixteen gates' clock pins off
@@ -683,13 +710,19 @@ the compact floorplan, pins, grid, spare plan, keep-outs in release 1.3's edge b
 kept at LVT. Every target of release 1.3 holds, and the abstract must equal release 1.3's by the 1.2 method. The Vt
 recovery also keeps the scan enable tree at its Vt (``ECO_KEEP_SCAN_ENABLE``): functional mode holds ``scan_en``, so
 the swap sees neither slack nor slew there, and the first recovery (run r34) left 85 scan enable pins at 368 ps of
-slew against the 320 ps limit.
+slew against the 320 ps limit. A hold guard (``ECO_HOLD_GUARD``, ``eco/vt_hold_guard.tcl``) then times the slow
+corner's swaps at FF, in each mode, and every hold path that they leave below the closed layout's worst hold gives
+back the swaps of its cells: an RVT register needs more hold time, and the first recovery of run r41 lost 1.1 ps on
+a direct scan hop into a swapped register, against the 1 ps that the recovery may lose.
 
-Checks. The equivalence check proves the placed netlist equal to the thrice-patched RTL. The locked testbench runs on
+Checks. The equivalence check proves the placed netlist equal to the four times patched RTL. The locked testbench runs on
 that RTL and on the netlists (sign-off's bench and gate simulation), and ``bf16_zero`` on the RTL and both netlists
 (``make lp-function``). The gating check (``make lp-gating-check``, ``tests/README.rst``) holds every SRAM clock pin and
 every register-bank gate to pulse exactly in the cycles whose enable is set or that have ``scan_en`` high. It runs the
 workload, random and reset tests of the locked testbench, and a scan run of its own that holds ``scan_en`` high for 885
 cycles. It is seen to fail on a read gate tied on, on a read gate whose test enable is tied low, and on the two mutants
-that sign-off's bench leaves alive. The own checks of 1.4 (scan shift, four-state reset, floorplan, Vt, clock slew,
-spares) run on both layouts.
+that sign-off's bench leaves alive. The tile sweep (``make lp-tile-sweep``, ``tests/README.rst``) sends six
+back-to-back tiles of every size from 3 to 128 rows at two and three passes, on the RTL and the Vt recovery's netlist,
+and fails on any stall cycle; on the RTL without ``eco/drain_row_wait.patch`` it must fail at 3 and 4 rows with two
+passes and nowhere else. The own checks of 1.4 (scan shift, four-state reset, floorplan, Vt, clock slew, spares) run
+on both layouts.

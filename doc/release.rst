@@ -8,15 +8,23 @@ Release 1.5 gates each SRAM clock pin by its port's own enable, to bring the sli
 40 mW at TT on the sustained workload. It is a new all-layer base of the compact slice for the next tape-out, built
 from release 1.4's base sources and settings, with release 1.4's metal revision function (every BF16 zero drains as
 ``+0``) in its RTL. It is a drop-in for releases 1.3 and 1.4: same outline, pins, abstract, budgets and scan ports.
-Nothing of the gating can be seen at the ports (interface specification, section SRAM clocks). Releases 1.0 to 1.4
-rebuild unchanged, which ``make signoff`` checks against ``released/layouts.txt``, now with release 1.4's three DEFs
-and its LEF in it.
+Nothing of the gating can be seen at the ports (interface specification, section SRAM clocks). Its drain starts in
+the cycle after its tile closes and reads each row once the row's last write has landed, so back-to-back tiles of
+every size from 3 rows run unstalled at two or more passes, as the requirements ask (interface specification, section
+Tiles and buffers; plan, section Small tiles). Releases 1.0 to 1.4 rebuild unchanged, which ``make signoff`` checks
+against ``released/layouts.txt``, now with release 1.4's three DEFs and its LEF in it.
+
+Releases 1.0 to 1.4 miss that throughput target and keep their RTL: with back-to-back two-pass tiles of 3 rows
+``arr_stall`` is high for 4 cycles at every second tile boundary, and with 4 rows for 3 cycles, 21 stall cycles in the
+testbench's small-tile run, against the limit of 0. Their ten configurations list the goal in ``tb/pending`` and give
+``SIGNOFF OPEN``.
 
 ==============================  ==========================================================================
 Item                            Where
 ==============================  ==========================================================================
 RTL change                      ``eco/sram_clock_gate.patch``, applied after ``eco/int8_range.patch`` and
-                                ``eco/bf16_zero.patch`` to a copy in ``build/lp/src``
+                                ``eco/bf16_zero.patch`` to a copy in ``build/lp/src``, then
+                                ``eco/drain_row_wait.patch`` (the drain's start and per-row read wait)
 Layout settings and hooks       ``flow/lp/`` (the SRAM clock gates set aside before the tree and hung
                                 beside their macros after it, a root buffer on ``clk``, guard bands at
                                 the SRAM pins), on top of release 1.4's spare settings
@@ -25,36 +33,39 @@ Build                           ``make lp-route`` (closed layout) and ``make lp-
 Hand-off views                  ``make lp-eco-checks`` into ``build/lp/eco/views``
 Gating check                    ``make lp-gating-check`` and ``test-lp-gating-check`` (``lp/gating.mk``,
                                 benches in ``tests/gating``)
+Tile sweep                      ``make lp-tile-sweep``, ``lp-tile-sweep-netlist`` and ``test-lp-tile-sweep``
+                                (``tests/throughput``)
 Sign-off configurations         ``signoff/acc_slice_compact_lp.toml``, ``_lp_eco.toml`` and ``_lp_ir.toml``,
                                 with ``design_lp.json`` and ``signoff/acc_slice_compact_lp.limits.toml``
 ==============================  ==========================================================================
 
-Power at TT on the workload falls from 52.14 mW (release 1.4's base, run r30) to 31.11 mW on the Vt recovery, and
-the SRAMs from 37.73 to 16.36 mW (run r38). The closed layout meets +24.2 ps of setup at SS and +7.2 ps of hold at FF
-at sign-off, and the Vt recovery +11.8 and +7.4 ps with 80.9% RVT, with the static drop judged at 3 mW per SRAM in
-``acc_slice_compact_lp_ir``. The macro pins lead the register mean by 23 to 35 ps at SS, as in release 1.4, and every
-SRAM path class keeps at least release 1.4's margin after the Vt recovery. The gating check holds every SRAM clock
+Power at TT on the workload falls from 52.14 mW (release 1.4's base, run r30) to 31.14 mW on the Vt recovery, and
+the SRAMs from 37.73 to 16.41 mW (run r41). The closed layout meets +30.7 ps of setup at SS and +5.6 ps of hold at FF
+at sign-off, and the Vt recovery +12.9 and +5.5 ps with 82.0% RVT, with the static drop judged at 3 mW per SRAM in
+``acc_slice_compact_lp_ir``. The macro pins lead the register mean by 26 to 37 ps at SS (24 to 35 ps in release 1.4),
+and every SRAM path class keeps at least release 1.4's margin on both layouts. The Vt recovery has a hold guard at FF,
+which takes back any swap that leaves a hold path below the closed layout's worst hold (one register in run r41). The gating check holds every SRAM clock
 pin and every register-bank clock gate to pulse only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
-``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations, and ``make signoff`` from a clean checkout
-rebuilt all twelve layouts exactly and passed all thirteen configurations, every own check of releases 1.0 to 1.5 and
-the released-layout reference check, and exited 0 (run r39, and run r40 with the checks added below).
+Sign-off gave ``SIGNOFF PASS`` on all three configurations of the new layout (run r41), and the ten configurations of
+releases 1.0 to 1.4 give ``SIGNOFF OPEN``, with the small-tile goal as their one open item.
 
-Open in release 1.5: ``tb/pending`` holds one row. Sign-off's mutant that holds one register-bank gate's test enable
+Open in release 1.5: ``tb/pending`` holds one row for it. Sign-off's mutant that holds one register-bank gate's test enable
 high survives the locked testbench, since it changes only power. The gating check kills it, and kills the unreset
 valid bit too, though only as an unknown in its four-state reset run.
 
-Closed since run r36: the slow view's minimum period (1171.9 against 1166.0 ps) came from two top clock buffers on the
-port, which the model writer times at the Liberty's top input slew, and a root buffer brings it to the routed value.
-The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data paths kept
-at their Vt (run r38).
-
-Added in run r40: the SRAM path margins are an own check (``make lp-sram-margins``), and the gating check has a
-scan run in which every SRAM clock pin and every register-bank gate must pulse in each of 885 cycles with ``scan_en``
-high. Read gates with their test enable tied low fail it, in the RTL and in a copy of the netlist.
+The slow view's minimum period equals the routed one (1166.5 against 1166.7 ps), through the root buffer on the
+clock port. The SRAM path margins are kept by the pin aim, guard bands in the flow and the Vt recovery, and read data
+paths kept at their Vt, and ``make lp-sram-margins`` checks them on both layouts. The gating check has a scan run in
+which every SRAM clock pin and every register-bank gate must pulse in each of 885 cycles with ``scan_en`` high, and
+read gates with their test enable tied low fail it, in the RTL and in a copy of the netlist. The tile sweep
+(``make lp-tile-sweep``) finds no stall at any size from 3 to 128 rows at two and three passes, on the RTL and the Vt
+recovery's netlist, and fails on the RTL without the drain change at 3 and 4 rows.
 
 Known and left: the power and the saving rest on the SRAM's typical-only Liberty, and a compiled SRAM saves part of its
-clock power inside the macro, so the gain on silicon would be smaller. The gating check runs without delays, and its
+clock power inside the macro, so the gain on silicon would be smaller. A drain can pause once, for up to three
+cycles, when row 1 or 2 is among the last three rows of its tile, and the tile sweep holds ``drain_ready`` high,
+sends no configuration packet between tiles and drains INT32 tiles only. The gating check runs without delays, and its
 scan run shifts zeros in one long shift with no capture cycles. The Vt recovery keeps the scan enable tree and the read data paths at their Vt in release 1.5 only,
 so the released recoveries are unchanged. The guard bands act only in the flow and the Vt recovery, and the SRAM path
 margins are checked on the routed layouts (``make lp-sram-margins``). As in release 1.4, DRC is sampled.

@@ -15,7 +15,9 @@ recovery), a trial with the SRAM pins aimed 20 ps later whose recovery stopped s
 after routing), and the released layout with its Vt recovery, and r37 holds release 1.5's runs. Row r38 is release
 1.5 with a root clock buffer, finer SRAM pin aims and guard bands that keep release 1.4's SRAM path margins (its Vt
 recovery; the closed layout meets +24.2 ps), r39 holds its clean run, and r40 a clean run with the SRAM margin check
-and the gating check's scan run. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
+and the gating check's scan run. Row r41 is release 1.5 laid out again with the drain's per-row read wait, which
+ends the stall of small tiles, and a hold guard in its Vt recovery (the row gives the Vt recovery; the closed layout
+meets +30.7 ps), with its clean run in the same record. Rows r28 to r32 are release 1.4 on the compact outline: the placement with spares (its setup is
 placed), the closed base and the base, which share one record, the one-lane trial of the metal-only ECO and the
 metal revision, and r33 holds release 1.4's runs. Their figures are sign-off's, except r28 (placed) and r31 (the
 flow's own timing, not signed off).
@@ -59,4 +61,5 @@ r37  7212c23         release    +12.4      0          +5.6       2         0    
 r38  217af57         ECO        +11.8      0          +7.4       2         0        5,238        r38_lp_margins.rst
 r39  433ff53         release    +11.8      0          +7.4       2         0        5,238        r39_release_1_5.rst
 r40  e9fc53c         release    +11.8      0          +7.4       2         0        5,238        r40_release_checks.rst
+r41  bc937b7         ECO        +12.9      0          +5.5       3         0        5,255        r41_small_tiles.rst
 ===  ==============  =========  =========  =========  =========  ========  =======  ===========  ==============================

@@ -75,50 +75,50 @@ acc_slice_compact_eco,synth_cells,27513
 acc_slice_compact_eco,timed_endpoints,29778
 acc_slice_compact_eco,wire_length_um,154955
 acc_slice_compact_lp,bench_drain_cycles,256
-acc_slice_compact_lp,bench_small_tile_stall_cycles,21
+acc_slice_compact_lp,bench_small_tile_stall_cycles,0
 acc_slice_compact_lp,bench_stall_cycles,0
-acc_slice_compact_lp,cell_area_um2,5237.6
+acc_slice_compact_lp,cell_area_um2,5254.88
 acc_slice_compact_lp,core_area_um2,9780.41
 acc_slice_compact_lp,die_area_um2,10393.9
 acc_slice_compact_lp,excepted_endpoints,0
 acc_slice_compact_lp,exceptions,2
-acc_slice_compact_lp,hold_slack_ns,0.007185
+acc_slice_compact_lp,hold_slack_ns,0.005642
 acc_slice_compact_lp,period_ns,1.176
-acc_slice_compact_lp,power_mw,31.7575
-acc_slice_compact_lp,setup_slack_ns,0.024153
-acc_slice_compact_lp,synth_cells,27766
-acc_slice_compact_lp,timed_endpoints,29870
-acc_slice_compact_lp,wire_length_um,161339
+acc_slice_compact_lp,power_mw,31.8603
+acc_slice_compact_lp,setup_slack_ns,0.030714
+acc_slice_compact_lp,synth_cells,27673
+acc_slice_compact_lp,timed_endpoints,29978
+acc_slice_compact_lp,wire_length_um,162526
 acc_slice_compact_lp_eco,bench_drain_cycles,256
-acc_slice_compact_lp_eco,bench_small_tile_stall_cycles,21
+acc_slice_compact_lp_eco,bench_small_tile_stall_cycles,0
 acc_slice_compact_lp_eco,bench_stall_cycles,0
-acc_slice_compact_lp_eco,cell_area_um2,5237.6
+acc_slice_compact_lp_eco,cell_area_um2,5254.88
 acc_slice_compact_lp_eco,core_area_um2,9780.41
 acc_slice_compact_lp_eco,die_area_um2,10393.9
 acc_slice_compact_lp_eco,excepted_endpoints,0
 acc_slice_compact_lp_eco,exceptions,2
-acc_slice_compact_lp_eco,hold_slack_ns,0.007388
+acc_slice_compact_lp_eco,hold_slack_ns,0.00555
 acc_slice_compact_lp_eco,period_ns,1.176
-acc_slice_compact_lp_eco,power_mw,31.1101
-acc_slice_compact_lp_eco,setup_slack_ns,0.011822
-acc_slice_compact_lp_eco,synth_cells,27766
-acc_slice_compact_lp_eco,timed_endpoints,29870
-acc_slice_compact_lp_eco,wire_length_um,161339
+acc_slice_compact_lp_eco,power_mw,31.1366
+acc_slice_compact_lp_eco,setup_slack_ns,0.0129
+acc_slice_compact_lp_eco,synth_cells,27673
+acc_slice_compact_lp_eco,timed_endpoints,29978
+acc_slice_compact_lp_eco,wire_length_um,162526
 acc_slice_compact_lp_ir,bench_drain_cycles,256
-acc_slice_compact_lp_ir,bench_small_tile_stall_cycles,21
+acc_slice_compact_lp_ir,bench_small_tile_stall_cycles,0
 acc_slice_compact_lp_ir,bench_stall_cycles,0
-acc_slice_compact_lp_ir,cell_area_um2,5237.6
+acc_slice_compact_lp_ir,cell_area_um2,5254.88
 acc_slice_compact_lp_ir,core_area_um2,9780.41
 acc_slice_compact_lp_ir,die_area_um2,10393.9
 acc_slice_compact_lp_ir,excepted_endpoints,0
 acc_slice_compact_lp_ir,exceptions,2
-acc_slice_compact_lp_ir,hold_slack_ns,0.007388
+acc_slice_compact_lp_ir,hold_slack_ns,0.00555
 acc_slice_compact_lp_ir,period_ns,1.176
-acc_slice_compact_lp_ir,power_mw,38.3101
-acc_slice_compact_lp_ir,setup_slack_ns,0.011822
-acc_slice_compact_lp_ir,synth_cells,27766
-acc_slice_compact_lp_ir,timed_endpoints,29870
-acc_slice_compact_lp_ir,wire_length_um,161339
+acc_slice_compact_lp_ir,power_mw,38.3366
+acc_slice_compact_lp_ir,setup_slack_ns,0.0129
+acc_slice_compact_lp_ir,synth_cells,27673
+acc_slice_compact_lp_ir,timed_endpoints,29978
+acc_slice_compact_lp_ir,wire_length_um,162526
 acc_slice_compact_metal,bench_drain_cycles,256
 acc_slice_compact_metal,bench_small_tile_stall_cycles,21
 acc_slice_compact_metal,bench_stall_cycles,0
