@@ -151,14 +151,14 @@ against the limit of 0.
 
 Release 1.5 (``eco/drain_row_wait.patch``) starts the drain in the cycle after the tile closes and the other buffer's
 drain has issued its last read (``c+3`` at 3 rows, ``c+2`` at 4 and ``c+1`` from 5), and reads each row once no write
-of it is left between S2 and W. The last pass writes row ``r`` at the end of cycle ``c-N+6+r``, so row ``r`` is read in cycle
-``max(c+1+2r, c-N+7+r)``: ``c+4+2r`` at 3 rows, ``c+3+2r`` at 4, ``c+2+2r`` at 5 and ``c+1+2r`` from 6. Each read comes
-before row ``r`` of tile ``i+2`` reaches S1, and the last one, at ``c+2N+2`` at the latest, before its second pass, so
-neither interlock acts at any size from 3 rows, and more passes only add cycles between the tiles. The reads of the
-two buffers' drains stay two cycles apart. The small-tile
-run gives 0 stall cycles, and ``make lp-tile-sweep`` runs every size from 3 to 128 rows at two and three passes on
-the release 1.5 RTL. A read can now wait for a row written late in the last pass, so when row 1 or row 2 is among the
-tile's last three rows admitted, the beats can pause once for up to three cycles (interface specification, Drain beats).
+of it is left between S2 and W. The last pass writes row ``r`` at the end of cycle ``c-N+6+r``, so the first read is in
+cycle ``max(c+1, c-N+7)`` and row ``r`` is read two cycles per row later: ``c+4+2r`` at 3 rows, ``c+3+2r`` at 4,
+``c+2+2r`` at 5 and ``c+1+2r`` from 6. Each read comes before row ``r`` of tile ``i+2`` reaches S1, and the last one,
+at ``c+2N+2`` at the latest, before its second pass, so neither interlock acts at any size from 3 rows, and more passes
+only add cycles between the tiles. The reads of the two buffers' drains stay two cycles apart. The small-tile run gives
+0 stall cycles, and ``make lp-tile-sweep`` runs every size from 3 to 128 rows at two and three passes on the release
+1.5 RTL. A read can now wait for a row written late in the last pass, so when row 1 or row 2 is among the tile's last
+three rows admitted, the beats can pause once for up to three cycles (interface specification, Drain beats).
 
 Reset
 -----

@@ -58,7 +58,9 @@ outline that 53% starting utilization gives is fixed at a die of 159.84 x 79.92 
 Later RTL commits changed only simulation assertions; the synthesized netlist is byte-identical. Releases 1.1, 1.2
 and 1.3 change the RTL only through `eco/int8_range.patch`, applied to a copy. The 950 MHz grade and the compact
 outline needed no further RTL change. Release 1.4's metal revision adds `eco/bf16_zero.patch` on top, at the drain
-output registers, and its netlist is the base's with 40 spares rewired.
+output registers, and its netlist is the base's with 40 spares rewired. Release 1.5 adds `eco/sram_clock_gate.patch`
+(the SRAM clock gates) and then `eco/drain_row_wait.patch` (the drain's start at tile close and per-row read wait) to
+that copy, and is synthesized and laid out from it.
 
 | Target | Specification | Closed design (r12) | Release 1.0, Vt recovery ECO (r13) | Release 1.1, INT8 range ECO (r15) | 950 MHz grade, closed (r21) | Release 1.2, Vt recovery (r22) | Compact outline, closed (r25) | Release 1.3, Vt recovery (r26) | Release 1.4 closed base (r29) | Release 1.4 base, Vt recovery (r30) | Release 1.4 metal revision (r32) | Release 1.5 closed (r41) | Release 1.5, Vt recovery (r41) |
 |---|---|---|---|---|---|---|---|---| --- | --- | --- | --- | --- |
