@@ -47,8 +47,10 @@ and every SRAM path class keeps at least release 1.4's margin on both layouts. T
 which takes back any swap that leaves a hold path below the closed layout's worst hold (one register in run r41). The gating check holds every SRAM clock
 pin and every register-bank clock gate to pulse only in an enabled cycle, on the RTL and on the Vt recovery's netlist.
 
-Sign-off gave ``SIGNOFF PASS`` on all three configurations of the new layout (run r41), and the ten configurations of
-releases 1.0 to 1.4 give ``SIGNOFF OPEN``, with the small-tile goal as their one open item.
+``signoff run --release`` gave ``SIGNOFF PASS`` on all three configurations of the new layout (run r41), and the ten
+configurations of releases 1.0 to 1.4 give ``SIGNOFF OPEN``, with the small-tile goal as their one open item.
+``make signoff`` from a clean checkout rebuilt all twelve layouts, gave those thirteen verdicts, passed every own
+check of releases 1.0 to 1.5 and the released-layout reference check, and exited 0 (run r41).
 
 Open in release 1.5: ``tb/pending`` holds one row for it. Sign-off's mutant that holds one register-bank gate's test enable
 high survives the locked testbench, since it changes only power. The gating check kills it, and kills the unreset

@@ -116,3 +116,49 @@ three passes:
    tile sweep: the RTL without eco/drain_row_wait.patch fails on 3x2 4x2 (rows x passes), as expected
 
 Read data setup keeps release 1.4's margin by 1.5 ps, the thinnest of the six classes, as in r38 (6.8 ps there).
+
+Release runs
+------------
+
+``signoff run --release`` on the same layouts, each with its own ``--out``:
+
+::
+
+    SIGNOFF PASS acc_slice_compact_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS acc_slice_compact_lp_ir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clean run
+---------
+
+``make signoff`` in a fresh clone of commit ``b3b1982``, with an empty ``HOME``, took 216 minutes and exited 0. Its
+release 1.5 DEFs and Vt recovery netlist are byte-identical to those above. The thirteen verdicts:
+
+::
+
+    SIGNOFF OPEN acc_slice (not signed off): 28 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_eco (not signed off): 29 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_eco_int8 (not signed off): 29 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_950 (not signed off): 28 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_950_eco (not signed off): 29 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_compact (not signed off): 28 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_compact_eco (not signed off): 29 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_compact_spare (not signed off): 28 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_compact_spare_eco (not signed off): 29 passed; open: goals; ...
+    SIGNOFF OPEN acc_slice_compact_metal (not signed off): 29 passed; open: goals; ...
+    SIGNOFF PASS acc_slice_compact_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS acc_slice_compact_lp_ir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The open goal of the ten is ``bench_small_tile_stall_cycles`` (21), listed in ``tb/pending``. Every own check passed,
+including the tile sweep with its planted case, the SRAM margin check (``0 of 6 classes below the reference``) and
+the gating check with its five planted cases, and the released-layout reference check gave ``PASS released layouts:
+6443 items equal`` and caught its moved pin. The released layouts are therefore unchanged by the hold guard, which
+acts only where a build sets it.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``bc937b7``, with an empty ``HOME``, passed in 25 minutes beside the layout's
+sign-off runs. The commits after it change documents, a make file comment, the pictures and ``runs/signoff.csv`` only; CI was not
+rehearsed on them.

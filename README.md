@@ -102,17 +102,13 @@ its input and the target failed; `baa60e4` mended it. Release 1.4 (run r33, `run
 acc_slice_compact_spare_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_metal: 30 passed`), and `make signoff` in a
 fresh clone of commit `a5b3d92` rebuilt all ten layouts byte for byte and their views in 153 minutes, gave all ten
 `SIGNOFF PASS` lines, passed every own check (the spare check and the metal revision's function checks included) and
-found releases 1.0 to 1.3 equal to their committed reference. Release 1.5 (run r39, `runs/r39_release_1_5.rst`, on the
-layouts of run r38): `signoff run --release` passed on all three new configurations (`SIGNOFF PASS
-acc_slice_compact_lp: 29 passed`, `SIGNOFF PASS acc_slice_compact_lp_eco: 30 passed`, `SIGNOFF PASS
-acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of commit `433ff53` rebuilt all twelve
-layouts byte for byte and their views in 177 minutes, gave all thirteen `SIGNOFF PASS` lines, passed every own check
-of releases 1.0 to 1.5 (release 1.5's views, equivalence, function and gating checks included), found releases 1.0 to
-1.4 equal to their committed reference and exited 0. The earlier run r37 had exited 2 on the views check's minimum
-period. After the SRAM margin check and the gating check's scan run were added, `make signoff` in a fresh clone of
-commit `e9fc53c` (run r40, `runs/r40_release_checks.rst`) passed again in 153 minutes with the same thirteen
-`SIGNOFF PASS` lines, every own check including the new ones, the reference check and byte-identical DEFs, and
-exited 0. The gating check's planted netlist case came after that run, and it was caught in the run's build. `doc/release.rst` says what 1.0 to 1.5 contain.
+found releases 1.0 to 1.3 equal to their committed reference. Release 1.5 as laid out again with the drain change (run r41, `runs/r41_small_tiles.rst`): `signoff run --release`
+passed on all three configurations (`SIGNOFF PASS acc_slice_compact_lp: 29 passed`, `SIGNOFF PASS
+acc_slice_compact_lp_eco: 30 passed`, `SIGNOFF PASS acc_slice_compact_lp_ir: 29 passed`), and `make signoff` in a fresh clone of commit `b3b1982`, with an
+empty `HOME`, rebuilt all twelve layouts and their views in 216 minutes, with release 1.5's DEFs and netlist
+byte-identical to those signed off above, gave `SIGNOFF PASS` on release 1.5's three configurations and `SIGNOFF OPEN`
+on the ten of releases 1.0 to 1.4 (the small-tile goal alone), passed every own check, found releases 1.0 to 1.4 equal
+to their committed reference (6,443 items) and exited 0. Its earlier layouts (runs r36 to r40) are replaced. `doc/release.rst` says what 1.0 to 1.5 contain.
 
 Open in release 1.1: the router moved 9 nets that the ECO did not change, and the frozen check holds only V7 to M9
 unchanged. The cell leakage figures leave out the SRAMs' leakage (about 1.03 mW at TT). Every SRAM figure, in power
