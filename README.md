@@ -163,9 +163,8 @@ Open in release 1.5 (run r41): `tb/pending` holds one row for release 1.5, and e
   (`make lp-sram-margins`). The power figures and so the saving rest on the SRAM's typical-only Liberty, and a
   compiled SRAM saves part of its clock power inside the macro, so on silicon the gain would be smaller. The gating
   check runs without delays, and its scan run shifts zeros in one long shift with no capture cycles. The Vt recovery
-  keeps the scan enable tree and the read data paths at their Vt, and has the hold guard, in release 1.5 only. The
-  small-tile run's row in `tb/README.rst` still gives the stalls that the bench once required, because the locked
-  patches rewrite that table. As before, DRC is sampled.
+  keeps the scan enable tree and the read data paths at their Vt, and has the hold guard, in release 1.5 only. As
+  before, DRC is sampled.
 
 ## Documents
 
